@@ -1,7 +1,7 @@
 Eridanus-EMT interface
 ======================
 
-This manual gives what is seen at the ports and registers of ``emt``, the exact-match flow table, in enough detail to verify the block from. The internal structure is in the specification.
+This manual gives what is seen at the ports and registers of ``emt``, the exact-match flow table, in enough detail to verify the block from. The internal structure is described in the Eridanus-EMT specification.
 
 Ports
 -----
@@ -39,9 +39,9 @@ Every output is driven from a register, with no logic after it.
 Lookups
 -------
 
-A key transfers at a rising edge of core_clk at which key_valid and key_ready are both high. key_valid and its data may change only after an edge at which the key transferred or key_valid was low; the source must not wait for key_ready before raising key_valid.
+A key transfers at a rising edge of core_clk at which key_valid and key_ready are both high. key_valid and its data may change only after an edge at which the key transferred or key_valid was low. The source must not wait for key_ready before raising key_valid.
 
-The result of a key that transferred at edge n is presented from edge n + 5 to edge n + 6: result_valid is high for exactly that one cycle. Results leave in the order the keys arrived and cannot be stalled. While result_valid is low, result_hit, result_table, result_action and result_tag are all 0. On a miss, result_hit, result_table and result_action are 0 and result_tag carries the key's tag.
+The result of a key that transferred at edge n is presented from edge n + 5 to edge n + 6, and result_valid is high for that one cycle only. Results leave in the order the keys arrived and cannot be stalled. While result_valid is low, result_hit, result_table, result_action and result_tag are all 0. On a miss, result_hit, result_table and result_action are 0 and result_tag carries the key's tag.
 
 A lookup hits when a valid entry of the main table or of a backup table holds exactly the key. When the key is stored in two tables (only while a MOVE runs), the main table wins over backup A, and backup A over backup B.
 
@@ -57,7 +57,7 @@ The port is a four-phase handshake sampled on rising edges of reg_clk:
 3. The master lowers reg_req.
 4. The block lowers reg_ack. The master may raise reg_req again from the next edge.
 
-A request can wait without acknowledge for as long as the block needs, for example while a command is busy or the core is in reset. Addresses are byte addresses of 32-bit registers; reg_addr[1:0] is ignored. An address not listed reads 0, and a write to it or to a read-only register is acknowledged and has no effect.
+A request can wait without acknowledge for as long as the block needs, for example while a command is busy or the core is in reset. Addresses are byte addresses of 32-bit registers, and reg_addr[1:0] is ignored. An address not listed reads 0, and a write to it or to a read-only register is acknowledged and has no effect.
 
 Registers
 ---------
@@ -74,7 +74,7 @@ address   name        access contents
 0x001C    KEY3        RW     bits 7:0 key bits 103:96, bits 31:8 read 0
 0x0020    ACTION      RW     bits 22:0 action index, bits 31:23 read 0
 0x0024    LOCATION    RW     bits 9:8 table, bits 15:12 way, bits 23:16 set, others read 0
-0x0028    COMMAND     WO     bits 2:0 opcode; reads 0
+0x0028    COMMAND     WO     bits 2:0 opcode, reads 0
 0x0030    READBACK0   RO     entry bits 31:0 of the last READ_DONE
 0x0034    READBACK1   RO     entry bits 63:32
 0x0038    READBACK2   RO     entry bits 95:64
@@ -88,7 +88,7 @@ address   name        access contents
 0x0058    COMMANDS    RO     commands completed by the core
 ========= =========== ====== ======================================================
 
-The register reset values are 0 for STATUS fields, staging and readback. READY reflects the core side: it is 1 once the core is out of reset and initialised. The statistics counters (0x0040 to 0x0058) live in the core clock domain, count modulo 2^32, and are cleared by a core reset only. A statistics read is acknowledged when the core has returned the value, and waits without acknowledge while the core is not ready.
+The register reset values are 0 for STATUS fields, staging and readback. READY reflects the core side, and is 1 once the core is out of reset and initialised. The statistics counters (0x0040 to 0x0058) live in the core clock domain, count modulo 2^32, and are cleared by a core reset only. A statistics read is acknowledged when the core has returned the value, and waits without acknowledge while the core is not ready.
 
 Entry format
 ------------
@@ -115,21 +115,21 @@ opcode command staging needed               effect
 
 Result codes, in STATUS.CODE:
 
-==== =========== ========================================== =====================
-code name        when                                       STATUS location
-==== =========== ========================================== =====================
-0    NONE        no command since the register reset        0
-1    INSERTED    INSERT wrote a new entry                   the new entry
-2    UPDATED     INSERT rewrote a stored key's action       the entry
-3    DELETED     DELETE cleared the entry                   the freed entry
-4    MOVED       MOVE wrote the new copy and cleared the old the new copy
-5    READ_DONE   READ returned the entry into READBACK      the location read
-6    NOT_FOUND   DELETE or MOVE of a key that is not stored 0
-7    FULL        INSERT found no free way in any table      0
-8    NO_ROOM     MOVE of a main entry, or with no free way  the stored entry
+==== =========== ============================================ =====================
+code name        when                                         STATUS location
+==== =========== ============================================ =====================
+0    NONE        no command since the register reset          0
+1    INSERTED    INSERT wrote a new entry                     the new entry
+2    UPDATED     INSERT rewrote a stored key's action         the entry
+3    DELETED     DELETE cleared the entry                     the freed entry
+4    MOVED       MOVE wrote the new copy and cleared the old  the new copy
+5    READ_DONE   READ returned the entry into READBACK        the location read
+6    NOT_FOUND   DELETE or MOVE of a key that is not stored   0
+7    FULL        INSERT found no free way in any table        0
+8    NO_ROOM     MOVE of a main entry, or with no free way    the stored entry
                  in a higher table
-9    ABORTED     see below                                  0
-==== =========== ========================================== =====================
+9    ABORTED     see below                                    0
+==== =========== ============================================ =====================
 
 A command ends ABORTED, at once and without reaching the core, when its opcode is not 1 to 4, when a staging register it needs has not been written since the last register reset, or when a READ names table 3 or a way that the table lacks (main has ways 0 to 11, A ways 0 and 1, B way 0). A command that the core had taken also ends ABORTED when a core reset cuts it short.
 
@@ -149,38 +149,38 @@ READ    1
 Filters
 -------
 
-Each backup table has a Bloom filter of two segments, and a backup table is read only when its filter hits. A filter bit is set while its 3-bit counter is not zero. A new entry of a backup table (INSERTED or MOVED into it) increments the counters of its two filter bits; a DELETE of a backup entry, and the old copy of a MOVE out of a backup table, decrement them. A counter that reaches 7 stays at 7 and its bit stays set until a core reset. UPDATED changes no counter. The hash masks, geometry and counter layout are in the specification. The filter state is visible through FILTER_A and FILTER_B.
+Each backup table has a Bloom filter of two segments, and a backup table is read only when its filter hits. A filter bit is set while its 3-bit counter is not zero. A new entry of a backup table (INSERTED or MOVED into it) increments the counters of its two filter bits. A DELETE of a backup entry, and the old copy of a MOVE out of a backup table, decrement them. A counter that reaches 7 stays at 7 and its bit stays set until a core reset. UPDATED changes no counter. The hash masks, the filter geometry and the counter layout are given in the Eridanus-EMT specification (sections Hashing and Filters). The filter state is visible through FILTER_A and FILTER_B.
 
 Where requests meet
 -------------------
 
-- A lookup and a command on the same key: the lookup sees the tables either before or after each of the command's writes, in the order in which keys were accepted. Once a lookup has seen a write, every later lookup sees it. A lookup of a key that a MOVE is moving hits in every cycle of the move, with the same action, and result_table changes once, from the old table to the new one.
+- When a lookup and a command meet on one key, the lookup sees the tables either before or after each of the command's writes, in the order in which keys were accepted. Once a lookup has seen a write, every later lookup sees it. A lookup of a key that a MOVE is moving hits in every cycle of the move, with the same action, and result_table changes once, from the old table to the new one.
 - A lookup of any other key is not affected by a command.
-- Two commands never overlap: the second waits as stated under Commands.
-- A statistics read made while a command runs or lookups flow returns a value that counts some prefix of the events; which one is free.
-- Writes to a staging register while a command is busy change the staging only; the running command uses the values copied at its start.
+- Two commands never overlap, because the second waits as stated under `Commands`_.
+- A statistics read made while a command runs or lookups flow returns a value that counts some prefix of the events, and which prefix is free.
+- Writes to a staging register while a command is busy change the staging only. The running command uses the values copied at its start.
 
 Resets
 ------
 
-============================ =================================================== ===============================================
-event                        core side                                           register side
-============================ =================================================== ===============================================
-core_rst_n falls             within three core_clk edges, key_ready and          READY falls; a command the core had taken
-                             result_valid fall at the edge where the internal    ends ABORTED; a COMMAND write or statistics
-                             reset starts; lookups in flight and a running       read waits without acknowledge until READY
-                             command are lost                                    rises again
-core_rst_n rises             after at most three edges, initialisation clears
-                             every table, filter, counter and statistic in
-                             about 260 cycles with key_ready low, then
-                             key_ready rises
-reg_rst_n falls              lookups go on; a command the core had taken         within three reg_clk edges, reg_ack falls at
-                             completes and its result is dropped                 the edge where the internal reset starts;
-                                                                                 registers return to reset values and staging
-                                                                                 flags clear; no access is acknowledged until
-                                                                                 the reset ends
-reg_rst_n rises                                                                  accesses are served; BUSY stays 1 until a
-                                                                                 command taken before the reset has completed
-============================ =================================================== ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
 
-No port takes a transfer while the logic behind it is in reset: the output that closes a port (key_ready, reg_ack) falls on the same edge as the internal reset starts, so the neighbours see only clean, edge-aligned transitions.
+   * - event
+     - core side
+     - register side
+   * - core_rst_n falls
+     - Within three core_clk edges, key_ready and result_valid fall at the edge where the internal reset starts. Lookups in flight and a running command are lost.
+     - READY falls. A command the core had taken ends ABORTED. A COMMAND write or statistics read waits without acknowledge until READY rises again.
+   * - core_rst_n rises
+     - After at most three edges, initialisation clears every table, filter, counter and statistic in about 260 cycles with key_ready low, then key_ready rises.
+     -
+   * - reg_rst_n falls
+     - Lookups go on. A command the core had taken completes and its result is dropped.
+     - Within three reg_clk edges, reg_ack falls at the edge where the internal reset starts. Registers return to reset values and staging flags clear. No access is acknowledged until the reset ends.
+   * - reg_rst_n rises
+     -
+     - Accesses are served. BUSY stays 1 until a command taken before the reset has completed.
+
+No port takes a transfer while the logic behind it is in reset. The output that closes a port (key_ready, reg_ack) falls on the same edge as the internal reset starts, so the neighbours see only clean transitions aligned to a clock edge.

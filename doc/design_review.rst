@@ -1,0 +1,89 @@
+Eridanus-EMT design review
+==========================
+
+Before design work began, the plan was given, with the requirements and the reference document (*A Low-Cost and High-Performance Virus Scanning Engine Using a Binary CAM Emulator and an MPU*), to engineers who had no part in it. Concrete cases were worked through it step by step, and only faults that a failing case could show were kept. The plan was then fixed, and the specification (*Eridanus-EMT specification*) and the interface manual (*Eridanus-EMT interface*) carry the fixes. Cases C1 to C3 were found in later work on the reset, command and clock-gating behaviour, and their fixes are in the same documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - Key K1, stored in A, is accepted at slot 100 and an absent key K9 at slot 101. The backup channel's key copy loaded at E2 holds K9 when K1's backup word is compared, so K1 misses or a false filter hit returns another key's action, and a later INSERT of K1 writes a duplicate into main.
+     - Each channel loads its key copy in the cycle before its macros' data arrive, at E2 for C0 to C2 and at E3 for C3.
+     - bench run (to be named)
+   * - R2
+     - high
+     - K1 moves from B to A. Without A's filter bits, a lookup after the B copy is cleared misses. With the bits but no counts, inserting and deleting a key K2 that shares a bit clears it, and K1 is lost.
+     - The new copy of a move is a new entry of its table. Its bits are set at the filter stage and its counters incremented before the old copy is cleared and the old counters decremented.
+     - bench run (to be named)
+   * - R3
+     - medium
+     - INSERT needs the valid bit of every way and READ needs all 128 bits of an entry, but only hit and action bits left a channel, and u_backb had no register to hold a word.
+     - Way results carry valid bits. READ captures the word in a partner register, or in a 128-bit capture register at u_backb, and returns it over a narrow bus without a key slot.
+     - bench run (to be named)
+   * - R4
+     - low
+     - Each in-place rewrite of a backup entry incremented its counters again. After six rewrites they were stuck at 7, and the filter bits stayed set after the entry was deleted.
+     - An in-place rewrite (UPDATED) writes the entry only and touches no filter bit or counter.
+     - bench run (to be named)
+   * - R5
+     - high
+     - ASAP7's scan flip-flops have no reset pin, so key_ready, result_valid and reg_ack could reset only at a later edge, and a key was accepted after core_rst_n fell. Registers behind closed clock gates never reset.
+     - Every root gate opens during reset. The output gating first chosen for the three outputs was replaced by the fix of C1.
+     - bench run (to be named), four-state reset simulation
+   * - R6
+     - high
+     - reg_rst_n cleared the bridge data while the core still saw the request level, so the core copied reset or half-changed staging and inserted a corrupt key. A core reset likewise cleared a statistics value that the register side then acknowledged.
+     - Bridge data registers have no reset and load only while their handshake is idle. A command that the core copied before a register reset completes with its result dropped.
+     - bench run (to be named)
+   * - R7
+     - high
+     - A COMMAND write held across reg_rst_n was acknowledged after release and ran on the reset staging, inserting the all-zero key.
+     - Each staging register has a flag that is set when it is written. A COMMAND whose staging is incomplete ends ABORTED at once and never reaches the core.
+     - bench run (to be named)
+   * - R8
+     - medium
+     - The pipeline gate stayed off during the initialisation walk, so the macros' address and write-data registers never clocked, old entries survived a core reset and the statistics kept their counts.
+     - Every root gate is enabled during reset and initialisation, and the reset clears the statistics.
+     - bench run (to be named)
+   * - R9
+     - medium
+     - Nothing carried a command's result back to the register side. The only core level was the acknowledge of the copy, so STATUS stayed busy indefinitely.
+     - A completion handshake carries the result code, location and read-back entry, held until acknowledged.
+     - bench run (to be named)
+   * - R10
+     - high
+     - key_valid into a root gate had 909 − 364 − 27 − 64 ps less an insertion delay of 300 to 380 ps, about 74 to 154 ps, for a path of about 150 ps, and the gate cannot change in the ECO.
+     - The key stage has its own leaf gate at the west edge, enabled by key_valid. The root gates are enabled from registered valids, and the insertion delay is a tree target of about 250 ps.
+     - gating-check slack at SS in the first routed run
+   * - R11
+     - medium
+     - The cell estimate of 28,000 to 34,000 over FILTER_BITS 5 to 7 cannot reach 47,000, and the outline that 52% gives for that area (252 by 210 um) is narrower and lower than the tiers need (254 by 214 um).
+     - The count is taken unit by unit at first synthesis, FILTER_BITS is set nearest 47,000 cells and the planned size is corrected if still off. The west column, channels and middle band shrink to fit the outline.
+     - first synthesis count per unit, utilization check in the first placed run
+   * - R12
+     - medium
+     - M6 and M8 both run horizontally, so the M8 supply pins never crossed the M6 mesh and the drop result rested on a feed that did not exist. M8 and M9 have no resistance in the platform.
+     - Sparse vertical M7 straps join M6 and M8, and set_layer_rc gives M8 and M9 the extraction rules' resistance.
+     - grid and IR drop in the first full sign-off run
+   * - C1
+     - high
+     - With the output gating of R5, key_ready, result_valid and reg_ack fell asynchronously when a reset pin fell, in the middle of a neighbour's cycle, so a neighbour's register could sample a changing value.
+     - Reset assertion is synchronous. The three outputs are plain registers that load 0 on the edge on which the internal reset starts, from the early reset of the synchronizer's second stage. There are no asynchronous output gates and no timing exception.
+     - bench run (to be named), four-state reset simulation
+   * - C2
+     - high
+     - A COMMAND written while BUSY was 1 had no defined outcome and could be given the previous command's result.
+     - The write waits without acknowledge until the previous completion has been recorded and both handshakes are idle.
+     - bench run (to be named)
+   * - C3
+     - high
+     - Leaf gates stayed closed in reset, so statistics counters behind them kept stale values after a core reset. The key stage's valid bit, clocked only through its leaf gate, kept its value through the reset, so a key accepted on the last edge before the reset could still be looked up after release.
+     - The key stage's valid bit is ungated, and every leaf gate that clocks resettable registers is forced open while its domain is in reset.
+     - bench run (to be named)
