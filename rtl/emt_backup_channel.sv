@@ -57,7 +57,9 @@ module emt_backup_channel (
   logic [255:0]       partner_a;
   logic [127:0]       capture_b;
   logic               partner_clk;
+  logic [2:0][3:0]    readback_pick;
   logic [2:0][31:0]   readback_part;
+  logic [2:0][127:0]  readback_entry;
 
   // backup addresses wait one stage for the filter
   always_ff @(posedge clk) begin
@@ -131,9 +133,28 @@ module emt_backup_channel (
     capture_b <= backb_read_data;
   end
 
-  assign readback_part[0] = readback_select[0] ? partner_a[32*readback_beat +: 32] : 32'd0;
-  assign readback_part[1] = readback_select[1] ? partner_a[128 + 32*readback_beat +: 32] : 32'd0;
-  assign readback_part[2] = readback_select[2] ? capture_b[32*readback_beat +: 32] : 32'd0;
-  assign readback_word = readback_part[0] | readback_part[1] | readback_part[2];
+  // READ words leave the channel from registers, as in the main channels
+  assign readback_entry[0] = partner_a[127:0];
+  assign readback_entry[1] = partner_a[255:128];
+  assign readback_entry[2] = capture_b;
+
+  for (genvar w = 0; w < 3; w++) begin : g_readback
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+      always_ff @(posedge update_clk) begin
+        readback_pick[w][b] <= readback_select[w] & (readback_beat == 2'(b));
+      end
+    end
+
+    always_comb begin
+      readback_part[w] = 32'd0;
+      for (int b = 0; b < 4; b++) begin
+        readback_part[w] = readback_part[w] | (readback_pick[w][b] ? readback_entry[w][32*b +: 32] : 32'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge update_clk) begin
+    readback_word <= readback_part[0] | readback_part[1] | readback_part[2];
+  end
 
 endmodule

@@ -31,6 +31,7 @@ module emt_main_channel #(
   logic               read_valid_e2;
   logic               probe_e2;
   logic [1:0][255:0]  partner;
+  logic [3:0][3:0]    readback_pick;
   logic [3:0][31:0]   readback_part;
 
   assign entry_e1 = {write_action, entry_valid_e1, write_key};
@@ -87,10 +88,27 @@ module emt_main_channel #(
       valid_e3[w] <= read_valid_e2 & entry[104];
       action_e3[w] <= entry[127:105];
     end
-
-    assign readback_part[w] = readback_select[w] ? partner[w / 2][128*(w % 2) + 32*readback_beat +: 32] : 32'd0;
   end
 
-  assign readback_word = readback_part[0] | readback_part[1] | readback_part[2] | readback_part[3];
+  // READ words leave the channel from registers, one beat behind the
+  // beat decode, so the long run to the update engine starts at a flop
+  for (genvar w = 0; w < 4; w++) begin : g_readback
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+      always_ff @(posedge update_clk) begin
+        readback_pick[w][b] <= readback_select[w] & (readback_beat == 2'(b));
+      end
+    end
+
+    always_comb begin
+      readback_part[w] = 32'd0;
+      for (int b = 0; b < 4; b++) begin
+        readback_part[w] = readback_part[w] | (readback_pick[w][b] ? partner[w / 2][128*(w % 2) + 32*b +: 32] : 32'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge update_clk) begin
+    readback_word <= readback_part[0] | readback_part[1] | readback_part[2] | readback_part[3];
+  end
 
 endmodule

@@ -125,6 +125,9 @@ module emt_update #(
   logic [7:0]               command_set;
   logic [7:0]               override_set;
   logic [3:0]               readback_index;
+  logic [2:0]               readback_count;
+  logic [3:0]               readback_load;
+  logic [3:0]               readback_write;
   logic                     decide;
   logic [3:0]               decision_code;
   logic [1:0]               decision_table;
@@ -255,7 +258,7 @@ module emt_update #(
         end
       end
       READBACK: begin
-        if (readback_beat == 2'd3) begin
+        if (readback_count == 3'd5) begin
           state_next = FINISH;
         end
       end
@@ -434,14 +437,25 @@ module emt_update #(
 
   // READ returns the captured word 32 bits at a time
   assign readback_index = (command_table == 2'd0) ? command_way : 4'd12 + {2'd0, command_table[1], command_way[0]};
+  assign readback_beat = readback_count[1:0];
 
+  // The channels register the beat decode and their word, so each word
+  // arrives two edges after its beat. READBACK runs two cycles longer to
+  // collect the last one.
   always_ff @(posedge update_clk) begin
     if (decide) begin
       readback_select <= 15'd1 << readback_index;
     end
-    readback_beat <= (state == READBACK) ? readback_beat + 2'd1 : 2'd0;
-    if (state == READBACK) begin
-      done_entry[32*readback_beat +: 32] <= readback_word;
+    readback_count <= (state == READBACK) ? readback_count + 3'd1 : 3'd0;
+    readback_load <= (rst_n & state == READBACK & ~readback_count[2]) ? 4'b0001 << readback_count[1:0] : 4'd0;
+    readback_write <= readback_load;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_readback
+    always_ff @(posedge update_clk) begin
+      if (readback_write[b]) begin
+        done_entry[32*b +: 32] <= readback_word;
+      end
     end
   end
 
