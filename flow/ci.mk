@@ -1,0 +1,54 @@
+# continuous integration
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_CONFIG ?= signoff/emt.toml
+CI_CHECKS ?= lock,design,bench,mutants
+CI_OUT ?= build/ci
+CI_DB ?= $(or $(BUILD_DIR),build/emt)/place.odb
+CI_FLOW_STEPS := ci-flow ci-early ci-floorplan
+
+.PHONY: ci-test ci-function $(CI_FLOW_STEPS)
+
+# The sign-off of sources and bench runs beside the flow, and its log is printed when it ends.
+# Every step runs even after a failure, and the count is kept for .ci/run.
+ci-test:
+	@mkdir -p $(CI_OUT); \
+	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_job=$$!; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== $$step failed"; \
+	  fi; \
+	done; \
+	wait $$function_job; function_status=$$?; \
+	echo "== ci-function"; \
+	cat $(CI_OUT)/function.log; \
+	if [ $$function_status -eq 0 ]; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); \
+	  echo "== ci-function failed"; \
+	fi; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/summary.txt; \
+	test $$failed -eq 0
+
+# sources, bench and mutants
+ci-function:
+	$(SIGNOFF) run $(CI_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function
+
+# flow to global placement
+ci-flow:
+	$(MAKE) --no-print-directory ci
+
+# constraints and taps on the placed database
+ci-early:
+	$(MAKE) --no-print-directory place
+	$(SIGNOFF) run $(CI_CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_DB) --out $(CI_OUT)/early
+
+# floorplan and scan targets
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
