@@ -25,33 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "emt_tb",
-    "files": ["model/emt_model.sv", "tb/emt_tb.sv"],
+    "files": [
+      "model/emt_model.sv",
+      "tb/emt_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=registers",
       "+test=lookups",
-      "+test=spill",
+      "+test=spill +seed=2 +reg_period_ns=4.97",
       "+test=filters",
-      "+test=moves",
+      "+test=moves +seed=3 +reg_period_ns=5.03",
       "+test=core_reset",
+      "+test=core_reset +seed=2",
       "+test=reg_reset",
+      "+test=reg_reset +seed=3",
+      "+test=random",
+      "+test=random +seed=2",
       "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/emt_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["flow/constraints/emt_func.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "flow/constraints/emt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

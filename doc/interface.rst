@@ -34,7 +34,7 @@ scan_in                    in    8              scan chain inputs
 scan_out                   out   8              scan chain outputs, 0 in functional mode
 ========================== ===== ==== ========= ==========================================
 
-Every output is driven from a register, with no logic after it.
+Every functional output is driven from a register, with no logic after it. Each scan_out pin is the last flop of its scan chain through an AND gate with test_mode, so it is 0 in functional mode.
 
 Lookups
 -------

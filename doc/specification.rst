@@ -610,8 +610,50 @@ Size
    * - total
      - 8,840
      - 31,000
-   * - **total measured at first synthesis, with the FILTER_BITS chosen**
-     - not yet measured
-     - not yet measured
 
-The requirements plan about 47,000 cells. The estimate runs from about 28,000 cells at 5 bits to 34,000 at 7 bits, because each step of FILTER_BITS moves about 768 flops and 3,000 cells. ASAP7 maps the same logic to more cells than this count assumes, so the real figure comes from the first synthesis, unit by unit. FILTER_BITS is then set within 5 to 7 to come nearest to 47,000 cells, and the count and the chosen value are recorded in the table above. If the count is still off, the planned size is corrected here, and the design is neither padded nor cut.
+The requirements plan about 47,000 cells. The estimate runs from about 28,000 cells at 5 bits to 34,000 at 7 bits, because each step of FILTER_BITS moves about 768 flops and 3,000 cells. ASAP7 maps the same logic to more cells than this count assumes, so the real figure comes from the first synthesis, unit by unit. FILTER_BITS is then set within 5 to 7 to come nearest to 47,000 cells, and the count and the chosen value are recorded below. If the count is still off, the planned size is corrected here, and the design is neither padded nor cut.
+
+The first synthesis of the full RTL (``make synth``, LVT logic and RVT flip-flops, ABC mapped for delay) gave the counts below at FILTER_BITS 6. The per-unit figures are mapped before flattening, and the total is the flat netlist that the flow places.
+
+.. list-table:: Measured at first synthesis, FILTER_BITS 6
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - unit
+     - flops
+     - cells
+   * - filter A (u_filter_a)
+     - 3,073
+     - 17,208
+   * - filter B (u_filter_b)
+     - 1,537
+     - 8,468
+   * - main channels C0 to C2, each
+     - 766
+     - about 3,590
+   * - backup channel C3
+     - 633
+     - 2,399
+   * - register block and bridge (u_host)
+     - 670
+     - 3,360
+   * - update engine
+     - 558
+     - 2,651
+   * - hash
+     - 198
+     - 2,499
+   * - statistics
+     - 231
+     - 1,423
+   * - select and result
+     - 101
+     - 621
+   * - key stage
+     - 128
+     - 494
+   * - total, flat netlist
+     - 9,427
+     - 48,701
+
+The filters take half of the cells, because each row of a segment has its own clock gate and each segment a 1,536-to-1 (A) or 768-to-1 (B) read mux. A trial mapping with the same libraries gave about 40,000 cells at FILTER_BITS 5 and 46,700 at 7 against 43,300 at 6, so each step moves about 3,300 cells. FILTER_BITS stays at 6: its 48,701 cells are 3.6% above the planned 47,000, and 7 would be about 10% above. The planned size of about 47,000 cells therefore stands, and the false-hit rate stays at 8.0% for a full backup table.
