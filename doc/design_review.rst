@@ -16,47 +16,47 @@ Before design work began, the plan was given, with the requirements and the refe
      - high
      - Key K1, stored in A, is accepted at slot 100 and an absent key K9 at slot 101. The backup channel's key copy loaded at E2 holds K9 when K1's backup word is compared, so K1 misses or a false filter hit returns another key's action, and a later INSERT of K1 writes a duplicate into main.
      - Each channel loads its key copy in the cycle before its macros' data arrive, at E2 for C0 to C2 and at E3 for C3.
-     - bench run (to be named)
+     - bench run lookups (back-to-back lookups alternating backup hits, misses and false filter hits)
    * - R2
      - high
      - K1 moves from B to A. Without A's filter bits, a lookup after the B copy is cleared misses. With the bits but no counts, inserting and deleting a key K2 that shares a bit clears it, and K1 is lost.
      - The new copy of a move is a new entry of its table. Its bits are set at the filter stage and its counters incremented before the old copy is cleared and the old counters decremented.
-     - bench run (to be named)
+     - bench run moves
    * - R3
      - medium
      - INSERT needs the valid bit of every way and READ needs all 128 bits of an entry, but only hit and action bits left a channel, and u_backb had no register to hold a word.
      - Way results carry valid bits. READ captures the word in a partner register, or in a 128-bit capture register at u_backb, and returns it over a narrow bus without a key slot.
-     - bench run (to be named)
+     - bench runs spill (READ of every table after a partly filled set) and registers
    * - R4
      - low
      - Each in-place rewrite of a backup entry incremented its counters again. After six rewrites they were stuck at 7, and the filter bits stayed set after the entry was deleted.
      - An in-place rewrite (UPDATED) writes the entry only and touches no filter bit or counter.
-     - bench run (to be named)
+     - bench run filters (rewrites, delete, then probes with the filter statistics)
    * - R5
      - high
      - ASAP7's scan flip-flops have no reset pin, so key_ready, result_valid and reg_ack could reset only at a later edge, and a key was accepted after core_rst_n fell. Registers behind closed clock gates never reset.
      - Every root gate opens during reset. The output gating first chosen for the three outputs was replaced by the fix of C1.
-     - bench run (to be named), four-state reset simulation
+     - bench runs core_reset and reg_reset (a transfer offered in the reset cycle); four-state reset simulation
    * - R6
      - high
      - reg_rst_n cleared the bridge data while the core still saw the request level, so the core copied reset or half-changed staging and inserted a corrupt key. A core reset likewise cleared a statistics value that the register side then acknowledged.
      - Bridge data registers have no reset and load only while their handshake is idle. A command that the core copied before a register reset completes with its result dropped.
-     - bench run (to be named)
+     - bench runs reg_reset (reg_rst_n while an INSERT waits behind a MOVE, then READ) and core_reset (core reset during a statistics read)
    * - R7
      - high
      - A COMMAND write held across reg_rst_n was acknowledged after release and ran on the reset staging, inserting the all-zero key.
      - Each staging register has a flag that is set when it is written. A COMMAND whose staging is incomplete ends ABORTED at once and never reaches the core.
-     - bench run (to be named)
+     - bench run reg_reset (COMMAND held across reg_rst_n)
    * - R8
      - medium
      - The pipeline gate stayed off during the initialisation walk, so the macros' address and write-data registers never clocked, old entries survived a core reset and the statistics kept their counts.
      - Every root gate is enabled during reset and initialisation, and the reset clears the statistics.
-     - bench run (to be named)
+     - bench run core_reset (old keys miss and statistics read zero after the reset)
    * - R9
      - medium
      - Nothing carried a command's result back to the register side. The only core level was the acknowledge of the copy, so STATUS stayed busy indefinitely.
      - A completion handshake carries the result code, location and read-back entry, held until acknowledged.
-     - bench run (to be named)
+     - every bench run (each command is polled to completion); registers checks every result code
    * - R10
      - high
      - key_valid into a root gate had 909 − 364 − 27 − 64 ps less an insertion delay of 300 to 380 ps, about 74 to 154 ps, for a path of about 150 ps, and the gate cannot change in the ECO.
@@ -76,14 +76,14 @@ Before design work began, the plan was given, with the requirements and the refe
      - high
      - With the output gating of R5, key_ready, result_valid and reg_ack fell asynchronously when a reset pin fell, in the middle of a neighbour's cycle, so a neighbour's register could sample a changing value.
      - Reset assertion is synchronous. The three outputs are plain registers that load 0 on the edge on which the internal reset starts, from the early reset of the synchronizer's second stage. There are no asynchronous output gates and no timing exception.
-     - bench run (to be named), four-state reset simulation
+     - bench runs core_reset and reg_reset (outputs change only on clock edges and close within three edges); four-state reset simulation
    * - C2
      - high
      - A COMMAND written while BUSY was 1 had no defined outcome and could be given the previous command's result.
      - The write waits without acknowledge until the previous completion has been recorded and both handshakes are idle.
-     - bench run (to be named)
+     - bench run registers (COMMAND written while BUSY gets its own result)
    * - C3
      - high
      - Leaf gates stayed closed in reset, so statistics counters behind them kept stale values after a core reset. The key stage's valid bit, clocked only through its leaf gate, kept its value through the reset, so a key accepted on the last edge before the reset could still be looked up after release.
      - The key stage's valid bit is ungated, and every leaf gate that clocks resettable registers is forced open while its domain is in reset.
-     - bench run (to be named)
+     - bench run core_reset (statistics read zero after a core reset; one result per accepted key in every run)

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup slack at the slow corner (SS, 0.63 V, 100 C) in func, with the SDC's 5% derates, 10% on the macros and the 27.3 ps uncertainty. Placed runs use ideal clocks and parasitics estimated from placement, so hold, overflow and DRC do not apply yet (n/a). Area is the core area, with utilization counting standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 10 10 8 8 8 22
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - place-1
+     - 842a7a1
+     - detailed placement
+     - -69.9
+     - -2,429
+     - n/a
+     - n/a
+     - n/a
+     - 252.7 x 211.7 um, 47,361 cells
+   * - place-2
+     - 587c51c
+     - detailed placement
+     - +86.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 254.4 x 211.7 um, 53.7%, 48,558 cells
+
+Records: `place-1 <place-1.rst>`_ and `place-2 <place-2.rst>`_. The placed layout of place-2 is ``place-2.png``.
