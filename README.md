@@ -8,7 +8,7 @@ The design is not signed off. The flow reaches detailed placement, and the clock
 
 ## Targets and results
 
-Figures come from commit 9b3de8b (RTL 587c51c) unless a row says otherwise. Runs are described in [runs/index.rst](runs/index.rst); the bench figures come from `signoff run signoff/emt.toml --only design,bench,coverage,mutants`.
+Figures come from commit 587ee42 (RTL 587c51c): a clean clone of it ran `.ci/run` with 4 passed, 0 failed in 15 minutes, and reproduced run place-2 exactly. Runs are described in [runs/index.rst](runs/index.rst). The bench figures come from `signoff run signoff/emt.toml --only design,bench,coverage,mutants`.
 
 | target | specification | measured | run |
 |---|---|---|---|
