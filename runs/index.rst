@@ -34,5 +34,14 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - n/a
      - 254.4 x 211.7 um, 53.7%, 48,558 cells
+   * - route-trial-0
+     - working copy before 842a7a1
+     - global route
+     - -157.3
+     - -28,028
+     - +5.2 (FF)
+     - 0
+     - n/a
+     - placement of that RTL, clock insertion 540 ps at SS
 
-Records: `place-1 <place-1.rst>`_ and `place-2 <place-2.rst>`_. The placed layout of place-2 is ``place-2.png``.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_ and `route-trial-0 <route-trial-0.rst>`_. The placed layout of place-2 is ``place-2.png``.

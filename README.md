@@ -37,7 +37,7 @@ Closed:
 - the project's own checks for the floorplan, the scan shift, the four-state reset, the SLVT share and idle power.
 
 Open:
-- clock tree, routing, fill, GDS and the whole `make signoff` run in both modes; the stages are being brought up and are not in the Makefile's default target yet;
+- clock tree, routing, fill, GDS and the whole `make signoff` run in both modes. The stages (`make cts`, `groute`, `droute`, `finish`) are being brought up and are not in the default target. Their first trial (run route-trial-0, on the placement of an earlier RTL) routed globally with no overflow, but the clock tree's insertion delay at SS was 540 ps against the specification's 250 ps, which leaves the update root gate 13.5 ps of gating slack;
 - the 1.14 GHz timing ECO;
 - everything in signoff/pending.
 
