@@ -42,7 +42,7 @@ Open:
 - everything in signoff/pending.
 
 Known weaknesses:
-- Two mutants survive with no test that could show them from the ports: the counter SRAM's write enable stuck at 1 (every counter read is followed by a write of the same word), and scan_en's gating of a backup SRAM enable (scan_en is 0 in functional mode). A third, the register block reloading the command key every cycle, shows only if staging changes between raising the request and the core's copy, which one four-phase master cannot cause.
+- Two mutants survive in the CI run with no test that could show them from the ports: the counter SRAM's write enable stuck at 1 (every counter read is followed by a write of the same word), and the register block reloading the command key in every cycle, which shows only if staging changes between raising the request and the core's copy, and one four-phase master cannot cause that. A third, scan_en's gating of a backup SRAM enable, was set aside by the sign-off's rule for scan mode in that run.
 - Icarus 13 cannot read the RTL (packed-array parameters in the hash package, and enum assignments through `?:` in the update engine), so the four-state reset simulation runs on the synthesized netlist.
 - Verilator stops with an internal error when the testbench is built with `--trace`; the idle-power check therefore records the stimulus and replays it on the netlist.
 - The idle-power check has only been run on the placed database, without a clock tree. It read 6.6%, which understates the clock tree's share and is not the figure.
