@@ -2,7 +2,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_CONFIG ?= signoff/emt.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT ?= build/ci
 CI_DB ?= $(or $(BUILD_DIR),build/emt)/place.odb
 CI_FLOW_STEPS := ci-flow ci-early ci-floorplan

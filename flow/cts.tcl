@@ -39,8 +39,9 @@ proc pin_center {shape} {
 
 # root gates
 # The root is where the trunk from core_clk reaches the middle of the core.
-# Each root gate goes there with its enable register and the cell that drives
-# its enable, so that the enable paths stay short.
+# Each root gate goes there with the cell that drives its enable. The enable
+# registers stay where the placer put them: moved to the root as well, their
+# own input paths failed setup by 140 ps at global route.
 lassign [pin_center [lindex [[$block findBTerm core_clk] getBPins] 0]] root_x
 set core [$block getCoreArea]
 set root_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
@@ -50,7 +51,6 @@ foreach gate {pipeline update filter statistics} {
     set icg [$block findInst u_clock_root.u_${gate}_gate.u_icg]
     move_to $icg $root_x $y
     move_to [driver_of [[$icg findITerm ENA] getNet]] [expr {$root_x - 1.0}] $y
-    move_to [$block findInst u_clock_root.${gate}_active\$_DFF_P_] [expr {$root_x - 4.0}] $y
     set y [expr {$y + $row_height}]
 }
 
@@ -128,6 +128,8 @@ proc branch_taps {net} {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
             set output [$inst findITerm Y]
+            # the builder's dummy loads are buffers with nothing on the output
+            if {[$output getNet] eq "NULL"} continue
             lappend taps $output
             lappend nets [$output getNet]
         }

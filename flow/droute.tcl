@@ -16,10 +16,8 @@ if {![grt::have_routes]} { error "groute.odb holds no global routes" }
 set drc_file $report_dir/droute_drc.rpt
 set min_clock_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-tee -variable route_log {
-    detailed_route -output_drc $drc_file -output_maze $build_dir/droute_maze.log \
-        -drc_report_iter_step 5 -verbose 1
-}
+tee -variable route_log [list detailed_route -output_drc $drc_file -output_maze $build_dir/droute_maze.log \
+    -drc_report_iter_step 5 -verbose 1]
 set violations [drt::detailed_route_num_drvs]
 
 # The database goes out before extraction, which drops the router's patches.

@@ -27,7 +27,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # A route with overflow stops the stage here.
-tee -variable route_log {global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose}
+tee -variable route_log [list global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose]
 set usage [lsearch -all -inline -regexp [split $route_log "\n"] {^(Layer|-+|M[1-9]|Total) }]
 
 # repair on routed parasitics
@@ -37,8 +37,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 
+# Hold read up to 16 ps worse on extracted wires than here in the first
+# routed trial. A margin of 25 ps put 8,861 endpoints, most of them scan
+# links, under repair, so 15 ps is taken.
 estimate_parasitics -global_routing
-set hold_margin 10
+set hold_margin 15
 repair_test_nets {repair_timing -setup -skip_vt_swap -skip_crit_vt_swap}
 repair_test_nets {repair_timing -hold -hold_margin $hold_margin}
 global_route -start_incremental
