@@ -1,5 +1,5 @@
 # clock tree, routing and finish, on the stage pattern of the main Makefile
-.PHONY: cts groute droute route finish
+.PHONY: cts groute droute route finish views
 
 cts: place
 	$(call run_stage,cts,$(RUN_OPENROAD) flow/cts.tcl,$(BUILD_DIR)/place.odb $(SDC_FILES) $(SETUP) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
@@ -14,3 +14,9 @@ route: droute
 
 finish: droute
 	$(call run_stage,finish,$(RUN_OPENROAD) flow/finish.tcl,$(BUILD_DIR)/droute.odb $(SDC_FILES) $(SETUP) flow/finish.tcl,$(BUILD_DIR)/final.gds)
+
+# hand-off views, one session for each corner's timing model
+views: finish
+	$(call run_stage,views_TT,env VIEW_CORNER=TT $(RUN_OPENROAD) flow/views.tcl,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(FUNC_SDC) $(SETUP) flow/views.tcl,$(BUILD_DIR)/views/emt_TT.lib)
+	$(call run_stage,views_SS,env VIEW_CORNER=SS $(RUN_OPENROAD) flow/views.tcl,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(FUNC_SDC) $(SETUP) flow/views.tcl,$(BUILD_DIR)/views/emt_SS.lib)
+	$(call run_stage,views_FF,env VIEW_CORNER=FF $(RUN_OPENROAD) flow/views.tcl,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(FUNC_SDC) $(SETUP) flow/views.tcl,$(BUILD_DIR)/views/emt_FF.lib)

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/droute.odb
-set_thread_count $threads
+# the typical views let the netlist and parasitics be written from a linked design
+open_stage $build_dir/droute.odb $typical_corner
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -33,6 +33,12 @@ close $channel
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# parasitics for the project's own power check, from the platform's rules
+# (ASAP7 has one set of extraction rules, so one SPEF serves every corner)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
 
 # stream
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file

@@ -39,6 +39,15 @@ os.makedirs(output_dir, exist_ok=True)
 # The kit models RVT only. LVT and SLVT cells have the same function, so their models are
 # renamed copies, without the UDPs, which may be defined once only.
 rvt_text = "".join(read(os.path.join(stdcell_dir, name)) + "\n" for name in cell_files)
+# The kit's models have no delays, and a clock tree in the netlist then clocks its flops
+# in different delta cycles, so a flop behind a deeper branch took its neighbour's new
+# value in the shift simulation of the routed netlist. A clock-to-output delay of 20 ps
+# on flops and latches (the file's time unit is 1 ns) puts every output change after
+# every clock edge of the same moment; the clock gates keep zero delay.
+rvt_text, delayed = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #0.02 (\2, \3);",
+                            rvt_text, flags=re.M)
+if delayed < 20:
+    fail(f"only {delayed} flop and latch outputs found to delay")
 modelled = set(re.findall(r"^module\s+(\w+)_ASAP7_75t_R\b", rvt_text, re.M))
 if len(modelled) < 200:
     fail(f"only {len(modelled)} cell models found in {stdcell_dir}")

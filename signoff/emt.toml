@@ -1,15 +1,19 @@
 include = "signoff/emt.limits.toml"
 design = "design.json"
+# a flat block of about 55,000 cells with fill: every tool gets three times its time-out
+patience = 3
 
 [vars]
+# the flow's build folder; another one is given with -D build_dir=FOLDER
+build_dir = "build/emt"
 workload_run = "test=workload"
 workload_from = "load_start_ns"
 workload_to = "load_end_ns"
 
 [files]
-synth = "build/emt/synth.v"
-odb = "build/emt/final.odb"
-gds = "build/emt/final.gds"
+synth = "$build_dir/synth.v"
+odb = "$build_dir/final.odb"
+gds = "$build_dir/final.gds"
 
 [[mode]]
 name = "func"
@@ -69,6 +73,11 @@ reason = "command words, loaded only while the request handshake is idle and hel
 scheme = "qualified"
 from = ["u_host.u_bridge_core.reply_served", "u_host.u_bridge_core.reply_value", "u_host.u_bridge_core.completion_code", "u_host.u_bridge_core.completion_table", "u_host.u_bridge_core.completion_way", "u_host.u_bridge_core.completion_set", "u_host.u_bridge_core.completion_entry"]
 reason = "reply and completion words, held while their acknowledge or completion level is up, which the register side takes on the synchronized level"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and reg_addr[1:0] is ignored (interface manual, section Register port)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -364,7 +364,9 @@ module emt_tb;
     logic [7:0] tag = result_tag;
     bit transfer = key_valid && ready_seen;
 
-    if (judging && scan_out !== 8'h00) error("scan_out not 0 in functional mode");
+    // scan_out is 0 only while test_mode is 0: each pin is its chain's last flop
+    // through an AND gate with test_mode (interface manual, section Ports)
+    if (judging && !test_mode && scan_out !== 8'h00) error("scan_out not 0 in functional mode");
 
     if (core_pin_low) begin
       if (judging) core_reset_step(edge_number, ready, valid, got, tag, transfer);

@@ -1,0 +1,54 @@
+# the whole sign-off: the flow to GDS, the sign-off command in both modes at
+# every corner, and the project's own checks of what the command does not measure
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIG ?= signoff/emt.toml
+SIGNOFF_OUT ?= build/signoff
+OWN_CHECKS := check-floorplan check-xreset check-shift check-slvt check-idle
+
+# pending keys of the own checks, used while a check misses
+PENDING_KEY_check-floorplan := floorplan
+PENDING_KEY_check-xreset := xreset
+PENDING_KEY_check-shift := shift
+PENDING_KEY_check-slvt := slvt_share
+PENDING_KEY_check-idle := idle_power
+
+.PHONY: signoff signoff-only
+
+signoff: finish
+	@$(MAKE) --no-print-directory signoff-only
+
+# Every check runs even after a failure. Each own check that fails must have
+# its line in signoff/pending, under a key without a colon.
+signoff-only:
+	@mkdir -p $(SIGNOFF_OUT)-own; \
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_OUT)-own/signoff.log 2>&1; \
+	signoff_status=$$?; \
+	tail -n 60 $(SIGNOFF_OUT)-own/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)-own/signoff.log || status=1; \
+	[ $$signoff_status -eq 0 ] || status=1; \
+	: > $(SIGNOFF_OUT)-own/summary.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/place.odb XRESET_NETLIST=$(BUILD_DIR)/final.v > $(SIGNOFF_OUT)-own/$$check.log 2>&1; then \
+	    echo "pass $$check" | tee -a $(SIGNOFF_OUT)-own/summary.txt; \
+	  else \
+	    status=1; \
+	    key=$$(case $$check in \
+	      check-floorplan) echo $(PENDING_KEY_check-floorplan);; \
+	      check-xreset) echo $(PENDING_KEY_check-xreset);; \
+	      check-shift) echo $(PENDING_KEY_check-shift);; \
+	      check-slvt) echo $(PENDING_KEY_check-slvt);; \
+	      check-idle) echo $(PENDING_KEY_check-idle);; esac); \
+	    if grep -q "^$$key " signoff/pending; then listed="listed in signoff/pending as $$key"; \
+	    else listed="NOT LISTED in signoff/pending (key $$key)"; fi; \
+	    echo "FAIL $$check, $$listed" | tee -a $(SIGNOFF_OUT)-own/summary.txt; \
+	    tail -n 5 $(SIGNOFF_OUT)-own/$$check.log; \
+	  fi; \
+	done; \
+	CORNER=SS openroad -no_init -no_splash -exit scripts/gating_report.tcl > $(SIGNOFF_OUT)-own/gating_SS.log 2>&1 \
+	  && grep -A8 '^gating check' $(SIGNOFF_OUT)-own/gating_SS.log | tee $(SIGNOFF_OUT)-own/gating_SS.txt \
+	  || { echo "gating report failed, see $(SIGNOFF_OUT)-own/gating_SS.log"; status=1; }; \
+	echo "sign-off command exit status $$signoff_status, own checks in $(SIGNOFF_OUT)-own/summary.txt"; \
+	exit $$status
