@@ -43,5 +43,16 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - 0
      - n/a
      - placement of that RTL, clock insertion 540 ps at SS
+   * - first-pass
+     - 587c51c
+     - GDS and the whole sign-off
+     - -16.0
+     - -169
+     - -14.0 (SS)
+     - 0
+     - 0 (router), DRC deck passes
+     - 254.4 x 211.7 um core, 55.1%, 56,831 cells
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_ and `route-trial-0 <route-trial-0.rst>`_. The placed layout of place-2 is ``place-2.png``.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_ and `first-pass <first-pass.rst>`_. The placed layout of place-2 is ``place-2.png`` and the routed layout of first-pass ``first-pass.png``.
+
+From first-pass on, slack and hold are the sign-off command's, on the routed database with its own extraction, in each mode and corner alone; TNS is the sum of the failing endpoints' slack at SS in func.
