@@ -42,7 +42,7 @@ Closed:
 - full-size RTL, reference model and self-checking testbench of twelve runs, passing on the RTL, the synthesized netlist and the final netlist;
 - constraints for func and shift, and the sign-off configuration with its crossings;
 - the flow from RTL to GDS: synthesis, floorplan, power grid, scan swap, chain stitching, placement, clock tree, global and detailed routing, fill, GDS, and the hand-off views (`make views`: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS);
-- `make signoff`, which builds everything and runs the sign-off command and the project's own checks; coverage runs in CI.
+- `make signoff`, which builds everything and runs the sign-off command and the project's own checks. For run first-pass its stages ran one at a time from an empty build folder (`make place`, `cts`, `groute`, `droute`, `finish`, then `make signoff-only`), with the scripts of commit f1b7490; coverage runs in CI.
 
 Open (each in signoff/pending with its figure):
 - setup at SS (-16.0 ps) and hold on the key inputs (-14.0 ps at SS), with no timing repair after detailed routing yet;
@@ -50,7 +50,8 @@ Open (each in signoff/pending with its figure):
 - the clock tree's insertion delay, twice the target;
 - the four-state reset simulation cannot compile the RTL in Icarus (the netlist runs pass);
 - the sign-off record (runs/signoff.csv), written by the first whole run that passes;
-- the 1.14 GHz timing ECO.
+- the 1.14 GHz timing ECO;
+- one uninterrupted `make signoff` from a clean clone, which has not been run as a single command.
 
 Known weaknesses:
 - The flow's setup repairs release scan_en and test_mode, so the reset pins' test-mode path past the synchronizers counts as a 909 ps path, and the resizer worked on it instead of the real worst paths (run first-pass, section Global and detailed route). The next pass holds both at 0 for setup repair.
