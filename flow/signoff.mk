@@ -4,14 +4,8 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG ?= signoff/emt.toml
 SIGNOFF_OUT ?= build/signoff
-OWN_CHECKS := check-floorplan check-xreset check-shift check-slvt check-idle
-
-# pending keys of the own checks, used while a check misses
-PENDING_KEY_check-floorplan := floorplan
-PENDING_KEY_check-xreset := xreset
-PENDING_KEY_check-shift := shift
-PENDING_KEY_check-slvt := slvt_share
-PENDING_KEY_check-idle := idle_power
+# each own check with the signoff/pending key that lists it while it misses
+OWN_CHECKS ?= check-floorplan:floorplan check-xreset:xreset check-shift:shift check-slvt:slvt_share check-idle:idle_power
 
 .PHONY: signoff signoff-only
 
@@ -30,17 +24,12 @@ signoff-only:
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)-own/signoff.log || status=1; \
 	[ $$signoff_status -eq 0 ] || status=1; \
 	: > $(SIGNOFF_OUT)-own/summary.txt; \
-	for check in $(OWN_CHECKS); do \
+	for pair in $(OWN_CHECKS); do \
+	  check=$${pair%%:*}; key=$${pair#*:}; \
 	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/place.odb XRESET_NETLIST=$(BUILD_DIR)/final.v > $(SIGNOFF_OUT)-own/$$check.log 2>&1; then \
 	    echo "pass $$check" | tee -a $(SIGNOFF_OUT)-own/summary.txt; \
 	  else \
 	    status=1; \
-	    key=$$(case $$check in \
-	      check-floorplan) echo $(PENDING_KEY_check-floorplan);; \
-	      check-xreset) echo $(PENDING_KEY_check-xreset);; \
-	      check-shift) echo $(PENDING_KEY_check-shift);; \
-	      check-slvt) echo $(PENDING_KEY_check-slvt);; \
-	      check-idle) echo $(PENDING_KEY_check-idle);; esac); \
 	    if grep -q "^$$key " signoff/pending; then listed="listed in signoff/pending as $$key"; \
 	    else listed="NOT LISTED in signoff/pending (key $$key)"; fi; \
 	    echo "FAIL $$check, $$listed" | tee -a $(SIGNOFF_OUT)-own/summary.txt; \
