@@ -52,6 +52,15 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - 0
      - 0 (router), DRC deck passes
      - 254.4 x 211.7 um core, 55.1%, 56,831 cells
+   * - postroute-trial
+     - 587c51c
+     - repair on the routed database, stopped
+     - -16.0 before
+     - -169 before
+     - n/a
+     - n/a
+     - 1,977,693 after the first rerouting iteration
+     - not in the flow; described in the first-pass record
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_ and `first-pass <first-pass.rst>`_. The placed layout of place-2 is ``place-2.png`` and the routed layout of first-pass ``first-pass.png``.
 

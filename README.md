@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its own checks (constraints read cleanly, no unconstrained endpoint, legal macros, connected supplies), the early sign-off on the placed database, and the floorplan check.
 
-The whole sign-off, from a clean checkout to GDS (about two hours at eight threads, of which the sign-off run is about one):
+The whole sign-off, from a clean checkout to GDS (about three hours at eight threads by the stage times of run first-pass: two to reach GDS, one for the sign-off command and the own checks):
 
     make signoff
 
