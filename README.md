@@ -8,7 +8,7 @@ The design is not signed off. The whole flow runs from RTL to GDS, and the last 
 
 ## Targets and results
 
-Figures come from run first-pass, on commit f1b7490 (RTL 587c51c, the RTL freeze), built with eight threads; runs are described in [runs/index.rst](runs/index.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The bench figures come from the same run. A clean clone of commit 367a2c1 ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 14 minutes.
+Figures come from run first-pass, on commit f1b7490 (RTL 587c51c, the RTL freeze), built with eight threads; runs are described in [runs/index.rst](runs/index.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The bench figures come from the same run. A clean clone of commit f72dbf2 ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 14 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
