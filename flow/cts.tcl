@@ -233,10 +233,15 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 
 # repair
+# Setup is repaired with scan_en and test_mode held at 0, as in operation:
+# released, the reset pins' test-mode path past the synchronizers counts as a
+# one-period path and the resizer works on it instead of the real worst paths
+# (run first-pass). Hold is repaired with both released, so that the scan
+# links are held too.
 restrict_cells
 repair_test_nets repair_design
 set hold_margin 10
-repair_test_nets {repair_timing -setup -skip_vt_swap -skip_crit_vt_swap}
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
 repair_test_nets {repair_timing -hold -hold_margin $hold_margin}
 global_connect
 detailed_placement

@@ -31,19 +31,39 @@ tee -variable route_log [list global_route -congestion_report_file $report_dir/g
 set usage [lsearch -all -inline -regexp [split $route_log "\n"] {^(Layer|-+|M[1-9]|Total) }]
 
 # repair on routed parasitics
+# Slew and capacitance keep 20% in hand: run first-pass ended 8 pins over the
+# 320 ps limit at SS after extraction, up to 348 ps, on nets that passed here.
+set design_margins {-slew_margin 20 -cap_margin 20}
 estimate_parasitics -global_routing
-repair_test_nets repair_design
+repair_test_nets [list repair_design {*}$design_margins]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 
-# Hold read up to 16 ps worse on extracted wires than here in the first
-# routed trial. A margin of 25 ps put 8,861 endpoints, most of them scan
-# links, under repair, so 15 ps is taken.
+# Hold margin: the estimate here reads wires slower than extraction does, so
+# hold is lost after routing. In run first-pass, with a margin of 15 ps, the
+# sign-off ended with hold misses of up to 2.8 ps at FF, on scan links, so
+# the margin is 20 ps (25 ps put 8,861 endpoints under repair in the first
+# routed trial).
+# Port guard: the key and core scan inputs lost 23 ps between this stage and
+# the sign-off in run first-pass (their long wires from the west edge, and a
+# reference register for the port budgets that differs by some picoseconds),
+# and missed hold by up to 14.0 ps at SS. For the hold repair alone, their
+# minimum input delay is taken 20 ps earlier than the SDC's 0, and put back
+# afterwards; the SDC itself is unchanged.
+# Setup is repaired with scan_en and test_mode held at 0 (see flow/cts.tcl),
+# hold with both released.
 estimate_parasitics -global_routing
-set hold_margin 15
-repair_test_nets {repair_timing -setup -skip_vt_swap -skip_crit_vt_swap}
+set hold_margin 20
+set port_hold_guard 20
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
+set outside [at_mean_arrival core_clk]
+set guarded_inputs [get_ports {key_valid key_data* key_tag* scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$outside -min -$port_hold_guard $guarded_inputs
 repair_test_nets {repair_timing -hold -hold_margin $hold_margin}
+set_input_delay {*}$outside -min 0 $guarded_inputs
+# hold buffers load nets that repair_design passed above
+repair_test_nets [list repair_design {*}$design_margins]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt

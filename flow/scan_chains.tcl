@@ -65,7 +65,10 @@ proc input_net {port} {
 }
 
 # The RTL ties every scan output low; each now takes its chain's last QN,
-# gated by test_mode so that it stays 0 in functional operation.
+# gated by test_mode so that it stays 0 in functional operation, through an
+# output buffer like every other output port (buffer_ports ran before the
+# chains existed). The buffer is marked don't-touch so that no later repair
+# removes it and leaves the port on the gate.
 proc drive_scan_out {port last_flop position} {
     set bterm [$::block findBTerm $port]
     set old [$bterm getNet]
@@ -77,11 +80,18 @@ proc drive_scan_out {port last_flop position} {
     set gate [odb::dbInst_create $::block $gate_master [string map {[ _ ] ""} $port]_gate]
     [$gate findITerm A] connect [[$last_flop findITerm QN] getNet]
     [$gate findITerm B] connect [[$::block findBTerm test_mode] getNet]
+    set gated [new_net [string map {[ _ ] ""} $port]_gated]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::min_buffer_cell] [string map {[ _ ] ""} $port]_buffer]
+    [$buffer findITerm A] connect $gated
     set net [new_net [string map {[ _ ] ""} $port]_chain]
-    [$gate findITerm Y] connect $net
+    [$buffer findITerm Y] connect $net
     $bterm connect $net
-    $gate setLocation {*}$position
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation {*}$position
+        $inst setPlacementStatus PLACED
+    }
+    $buffer setDoNotTouch 1
 }
 
 # drop the tie and buffer that drove a scan output, once nothing else reads them
