@@ -1,5 +1,5 @@
 # clock tree, routing and finish, on the stage pattern of the main Makefile
-.PHONY: cts groute droute route finish views
+.PHONY: cts groute droute route eco finish views
 
 cts: place
 	$(call run_stage,cts,$(RUN_OPENROAD) flow/cts.tcl,$(BUILD_DIR)/place.odb $(SDC_FILES) $(SETUP) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
@@ -12,8 +12,12 @@ droute: groute
 
 route: droute
 
-finish: droute
-	$(call run_stage,finish,$(RUN_OPENROAD) flow/finish.tcl,$(BUILD_DIR)/droute.odb $(SDC_FILES) $(SETUP) flow/finish.tcl,$(BUILD_DIR)/final.gds)
+# timing repair on the routed database, which passes it through when nothing misses
+eco: droute
+	$(call run_stage,eco,$(RUN_OPENROAD) flow/eco.tcl,$(BUILD_DIR)/droute.odb $(SDC_FILES) $(SETUP) flow/eco.tcl,$(BUILD_DIR)/eco.odb)
+
+finish: eco
+	$(call run_stage,finish,$(RUN_OPENROAD) flow/finish.tcl,$(BUILD_DIR)/eco.odb $(SDC_FILES) $(SETUP) flow/finish.tcl,$(BUILD_DIR)/final.gds)
 
 # hand-off views, one session for each corner's timing model
 views: finish

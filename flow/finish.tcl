@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # the typical views let the netlist and parasitics be written from a linked design
-open_stage $build_dir/droute.odb $typical_corner
+open_stage $build_dir/eco.odb $typical_corner
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# Timing ECO on the routed database
+# The last setup and hold misses after detailed routing are repaired on
+# extracted parasitics, by sizing gates and adding hold buffers. Cells that
+# the repair does not touch stay where they are (locked while the new and
+# resized cells are legalized), and the block is routed again from its
+# guides. With nothing to repair, the database passes through unchanged.
+# ECO_SDC names the constraints (the functional SDC by default) and ECO_NAME
+# the stage, so that a later round can run at another clock period.
+set eco_name [setting ECO_NAME eco]
+set eco_sdc [file normalize [setting ECO_SDC $func_sdc]]
+set eco_input [file normalize [setting ECO_INPUT $build_dir/droute.odb]]
+
+define_corners $slow_corner $fast_corner
+source $platform_dir/liberty_suppressions.tcl
+foreach corner [list $slow_corner $fast_corner] {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $eco_input
+set_thread_count $threads
+set block [ord::get_db_block]
+if {![grt::have_routes]} { error "[file tail $eco_input] holds no global routes" }
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $eco_sdc
+restrict_cells
+set min_clock_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+proc extract {spef} {
+    define_process_corner -ext_model_index 0 $::slow_corner
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [list $::slow_corner $::fast_corner] {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slack_lines {} {
+    set lines {}
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            lappend lines [format "%s %-5s wns %8.1f ps  tns %10.1f ps" $corner $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    return $lines
+}
+
+proc violations {} {
+    set count 0
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} {
+            if {[sta::worst_slack_scene $scene $side] < 0} { incr count }
+        }
+    }
+    return $count
+}
+
+# each instance's master and place, to find what the repair changed
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# each net's pins with their cells' masters and places
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc signal_nets {} {
+    return [lmap net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set net
+    }]
+}
+
+# the routed database's own extraction, and its figures
+extract $build_dir/${eco_name}_before.spef
+set before [slack_lines]
+set cell_count [llength [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set inst
+}]]
+
+set changed_cells 0
+set changed_nets 0
+set router_violations 0
+if {[violations]} {
+    set cells_before [cell_states]
+    set nets_before {}
+    foreach net [signal_nets] { dict set nets_before [$net getName] [net_pins $net] }
+
+    global_route -start_incremental
+    # Setup: sizing and pin swaps only. On the routed database, the resizer's
+    # buffer removal crashed (signal 11 in UnbufferMove) and its rebuffering
+    # stopped (RSZ-0074) in run first-pass, as both build trees from global
+    # routes that the detailed routes replaced. Setup is repaired with scan_en
+    # and test_mode held at 0, hold with both released (see flow/cts.tcl).
+    # The sign-off picks the reference register of the port budgets with one
+    # corner loaded, and this session with two, so the two read the key and
+    # core scan inputs' hold up to 8 ps apart (14.0 against 5.9 ps at SS in
+    # run first-pass). For the hold repair alone those inputs take a minimum
+    # input delay 10 ps earlier than the SDC's 0, as at global route.
+    # The block is routed again after the repair, which moves slack by some
+    # picoseconds either way, so setup is repaired to a margin of 10 ps.
+    set setup_margin [setting ECO_SETUP_MARGIN 10]
+    set hold_margin [setting ECO_HOLD_MARGIN 5]
+    set port_hold_guard 10
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    set outside [at_mean_arrival core_clk]
+    set guarded_inputs [get_ports {key_valid key_data* key_tag* scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay {*}$outside -min -$port_hold_guard $guarded_inputs
+    repair_test_nets {repair_timing -hold -hold_margin $hold_margin}
+    set_input_delay {*}$outside -min 0 $guarded_inputs
+
+    # new and resized cells are legalized around the others, which stay put
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_connect
+    check_placement -verbose
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            incr changed_cells
+        }
+    }
+    # Nets whose pins changed are counted; then every signal net loses its
+    # wires and the router routes the whole block again from the guides,
+    # which global routing renews for the changed nets. In a new session the
+    # router keeps no wires of its own: with the unchanged nets' wires left
+    # in place it routed every net over them (752,934 violations in its first
+    # iteration), and with their guides taken away it stopped on broken nets.
+    foreach net [signal_nets] {
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+            incr changed_nets
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
+    foreach net [signal_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    tee -variable route_log [list detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1 {*}[setting ECO_DRT_ARGS ""]]
+    set router_violations [drt::detailed_route_num_drvs]
+}
+
+save_stage $eco_name
+
+# figures on the new extraction
+if {$changed_cells} {
+    extract $build_dir/$eco_name.spef
+} else {
+    file copy -force $build_dir/${eco_name}_before.spef $build_dir/$eco_name.spef
+}
+set channel [open $report_dir/$eco_name.txt w]
+puts $channel "constraints: [file tail $eco_sdc]"
+puts $channel "before the ECO (extracted):"
+puts $channel [join $before "\n"]
+puts $channel [format "cells changed (new, resized or moved): %d of %d standard cells (%.2f%%)" \
+    $changed_cells $cell_count [expr {100.0 * $changed_cells / $cell_count}]]
+puts $channel "nets with changed pins: $changed_nets (the whole block is routed again)"
+puts $channel "router violations after the last iteration: $router_violations"
+tee -variable area -quiet {report_design_area}
+puts $channel [string trim $area]
+puts $channel "after the ECO (extracted):"
+puts $channel [join [slack_lines] "\n"]
+close $channel
+report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1 > $report_dir/${eco_name}_worst_paths.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 10 -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1 >> $report_dir/${eco_name}_worst_paths.txt
