@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Timing ECO on the routed database
-# The last setup and hold misses after detailed routing are repaired on
-# extracted parasitics, by sizing gates and adding hold buffers. Cells that
+# The last slew, setup and hold misses after detailed routing are repaired
+# on extracted parasitics, by buffering for slew, sizing gates for setup and
+# adding hold buffers. Cells that
 # the repair does not touch stay where they are (locked while the new and
 # resized cells are legalized), and the block is routed again from its
 # guides. With nothing to repair, the database passes through unchanged.
@@ -52,6 +53,7 @@ proc slack_lines {} {
     return $lines
 }
 
+# misses of setup, hold, slew and capacitance at either corner
 proc violations {} {
     set count 0
     foreach corner [list $::slow_corner $::fast_corner] {
@@ -60,6 +62,8 @@ proc violations {} {
             if {[sta::worst_slack_scene $scene $side] < 0} { incr count }
         }
     }
+    tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+    if {[regexp {VIOLATED} $report]} { incr count }
     return $count
 }
 
@@ -122,6 +126,11 @@ if {[violations]} {
     set setup_margin [setting ECO_SETUP_MARGIN 10]
     set hold_margin [setting ECO_HOLD_MARGIN 5]
     set port_hold_guard 10
+    # Slew: in the second pass, the far loads of high-fanout nets (the
+    # 120-load select of the SRAM write data among them) went over 320 ps
+    # after extraction, though global route had read them inside a 20%
+    # margin. repair_design buffers them here on extracted parasitics.
+    repair_test_nets {repair_design -slew_margin 10 -cap_margin 10}
     repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
     set outside [at_mean_arrival core_clk]
     set guarded_inputs [get_ports {key_valid key_data* key_tag* scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
