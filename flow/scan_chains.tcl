@@ -67,8 +67,10 @@ proc input_net {port} {
 # The RTL ties every scan output low; each now takes its chain's last QN,
 # gated by test_mode so that it stays 0 in functional operation, through an
 # output buffer like every other output port (buffer_ports ran before the
-# chains existed). The buffer is marked don't-touch so that no later repair
-# removes it and leaves the port on the gate.
+# chains existed). The buffer is not marked don't-touch: global_connect skips
+# such cells, which left these eight without supplies in run second-pass.
+# No later repair removes it: buffer removal works only on failing setup
+# paths, and with test_mode at 0 no path runs through the gate.
 proc drive_scan_out {port last_flop position} {
     set bterm [$::block findBTerm $port]
     set old [$bterm getNet]
@@ -91,7 +93,6 @@ proc drive_scan_out {port last_flop position} {
         $inst setLocation {*}$position
         $inst setPlacementStatus PLACED
     }
-    $buffer setDoNotTouch 1
 }
 
 # drop the tie and buffer that drove a scan output, once nothing else reads them
