@@ -238,10 +238,18 @@ proc loads_through_buffers {net} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} { lappend queue $out }
             } elseif {[string match AND2* $master]} {
-                set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} {
-                    foreach bterm [$out getBTerms] { lappend found [list port [$bterm getName]] }
+                # the test_mode gate before a scan_out port and its output
+                # buffer: walked on only where the gate's other input is
+                # test_mode, so that no functional gate joins a chain
+                set gated 0
+                foreach input [$inst getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                    foreach bterm [[$input getNet] getBTerms] {
+                        if {[$bterm getName] eq "test_mode"} { set gated 1 }
+                    }
                 }
+                set out [[$inst findITerm Y] getNet]
+                if {$gated && $out ne "NULL"} { lappend queue $out }
             }
         }
         foreach bterm [$current getBTerms] {
