@@ -61,7 +61,7 @@ Before design work began, the plan was given, with the requirements and the refe
      - high
      - key_valid into a root gate had 909 − 364 − 27 − 64 ps less an insertion delay of 300 to 380 ps, about 74 to 154 ps, for a path of about 150 ps, and the gate cannot change in the ECO.
      - The key stage has its own leaf gate at the west edge, enabled by key_valid. The root gates are enabled from registered valids, and the insertion delay is a tree target of about 250 ps.
-     - gating-check slack at SS in the first routed run (run first-pass): key gate +72.2 ps, root gates +57.9 ps (update) to +258.5 ps, with an insertion delay of 498.3 ps at SS
+     - gating-check slack at SS in the first routed run (run first-pass): key gate +72.2 ps, root gates +57.9 ps (update) to +258.5 ps, with an insertion delay of 498.3 ps at SS; in run second-pass-eco: key gate +106.5 ps, root gates +48.7 ps (update) to +152.9 ps, insertion delay 498.9 ps
    * - R11
      - medium
      - The cell estimate of 28,000 to 34,000 over FILTER_BITS 5 to 7 cannot reach 47,000, and the outline that 52% gives for that area (252 by 210 um) is narrower and lower than the tiers need (254 by 214 um).
@@ -71,7 +71,7 @@ Before design work began, the plan was given, with the requirements and the refe
      - medium
      - M6 and M8 both run horizontally, so the M8 supply pins never crossed the M6 mesh and the drop result rested on a feed that did not exist. M8 and M9 have no resistance in the platform.
      - Sparse vertical M7 straps join M6 and M8, and set_layer_rc gives M8 and M9 the extraction rules' resistance.
-     - grid and IR drop in the first full sign-off run (run first-pass): grid passes, static drop 1.01% on VDD and 1.04% on VSS against 3%
+     - grid and IR drop in the first full sign-off run (run first-pass): grid passes, static drop 1.01% on VDD and 1.04% on VSS against 3%; in run second-pass-eco 1.02% and 1.09%
    * - C1
      - high
      - With the output gating of R5, key_ready, result_valid and reg_ack fell asynchronously when a reset pin fell, in the middle of a neighbour's cycle, so a neighbour's register could sample a changing value.

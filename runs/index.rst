@@ -61,7 +61,25 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - 1,977,693 after the first rerouting iteration
      - not in the flow; described in the first-pass record
+   * - second-pass
+     - 587c51c
+     - GDS and the whole sign-off, from a clean clone of 23859e1
+     - -10.8
+     - -124
+     - -1.3 (FF)
+     - 0
+     - 0 (router), DRC deck passes
+     - 254.4 x 211.7 um core, 55.5%, 60,400 cells
+   * - second-pass-eco
+     - 587c51c
+     - eco, finish and the whole sign-off on second-pass's build, with the scripts of 64d1a03
+     - +9.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (router), DRC deck passes
+     - 254.4 x 211.7 um core, 55.5%, 60,408 cells
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_ and `first-pass <first-pass.rst>`_. The placed layout of place-2 is ``place-2.png`` and the routed layout of first-pass ``first-pass.png``.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_ and `second-pass <second-pass.rst>`_ (which holds second-pass-eco too). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass and second-pass-eco are ``first-pass.png`` and ``second-pass.png``.
 
 From first-pass on, slack and hold are the sign-off command's, on the routed database with its own extraction, in each mode and corner alone; TNS is the sum of the failing endpoints' slack at SS in func.
