@@ -25,7 +25,7 @@ Clock tree and global route
 
 The tree is the same as in first-pass (775 BUFx12 RVT buffers, 29 delay buffers): mean register arrival at the stage, with placement parasitics, 533.5 ps at SS and 277.7 ps at FF; registers on port paths -8.8 to +34.0 ps from the mean at SS. Setup repair after the tree found 7 endpoints (first-pass: the test-mode reset paths first) and left -8.0 ps at SS; hold repair added 4,498 buffers.
 
-The gating slack at the stage fell against first-pass (update gate +7.0 ps, pipeline +20.3 ps, key gate +24.0 ps, against +32.0, +85.8 and +42.4): with test_mode free, first-pass's setup repair had upsized the gate-enable logic on the way to the reset paths, and with test_mode held it leaves that logic alone. The gate enables are timed by the sign-off's slack check, which passes in both runs.
+The gating slack at the stage fell against first-pass (update gate +7.0 ps, pipeline +20.3 ps, key gate +24.0 ps, against +32.0, +85.8 and +42.4). The likely cause, not traced cell by cell: with test_mode free, first-pass's setup repair worked on the reset pins' test-mode paths, which run through the gate-enable logic (every root gate opens during reset), and upsized it on the way; with test_mode held that logic is left alone. On the final database of second-pass-eco every gate has positive gating slack (gating report, below).
 
 Global route: no overflow, M2 at 25.8%. Setup repair found 19 endpoints at -33.1 ps and ended at +3.7 ps (4 buffers, 2 pin swaps); hold repair found 5,346 endpoints and added 2,644 buffers; the second repair_design changed nothing. Stage figures after the incremental route: SS setup +3.7 ps, SS hold +26.8 ps, FF hold +12.2 ps. The stage took 59 minutes against 35 in first-pass, most of it in hold repair.
 
@@ -52,7 +52,7 @@ The timing ECO
 
 ``flow/eco.tcl`` reads droute.odb with both corners, extracts, and runs when setup or hold misses at SS or FF, or slew or capacitance at either. It then runs repair_design (10% margins) on the extracted parasitics, setup repair by sizing and pin swaps only to a margin of 10 ps (test held at 0), and hold repair to 5 ps (test released; the key and core scan inputs with a 10 ps guard, as at global route). New and resized cells are legalized while every other cell is locked, and the block is routed again from its guides.
 
-The routing step was settled by three trials on first-pass's routed database, which are not in the flow: with the changed nets' wires removed and the others kept, the router, in a new session, routed every net again over the kept wires (752,934 violations in its first iteration); with the unchanged nets' guides removed as well, it stopped with broken nets; with every signal wire removed and the guides kept, it routed as detailed route does. In first-pass, buffer removal and rebuffering on the routed database had crashed the resizer, so setup repair here uses neither.
+The routing step was settled by three trials on first-pass's routed database, which are not in the flow: with the changed nets' wires removed and the others kept, the router, in a new session, routed every net again over the kept wires (752,934 violations in its first iteration); with the unchanged nets' guides removed as well, it stopped with broken nets; with every signal wire removed and the guides kept, its first iteration ended with 13,829 violations, as the first iteration of first-pass's detailed route did (13,908), and the trial was stopped there to free the cores. The full route then ran to its end in second-pass-eco. In first-pass, buffer removal and rebuffering on the routed database had crashed the resizer, so setup repair here uses neither.
 
 In second-pass-eco (``eco.txt``):
 

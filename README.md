@@ -4,11 +4,11 @@ Eridanus-EMT (`emt`) is the exact-match flow table of the switch's ingress pipel
 
 ![routed layout, run second-pass-eco](runs/second-pass.png)
 
-The sign-off command passes at 1.10 GHz: its whole run on the database of run second-pass-eco ended SIGNOFF PASS (28 checks pass; frozen, antenna, rebuilt, levels, faults not applicable, and record not compared in the run that wrote runs/signoff.csv). Three of the project's own figures stay open on the pending list (the RTL run of the four-state reset check, the clock insertion delay, and the locked planned size), and the 1.14 GHz ECO has not started.
+The sign-off command passes at 1.10 GHz: its whole run on the database of run second-pass-eco ended SIGNOFF PASS (28 checks pass; frozen, antenna, rebuilt, levels, faults not applicable, and record not compared in the run that wrote runs/signoff.csv). Three rows stay on the pending list (the RTL run of the four-state reset check, the clock insertion delay, and the locked planned size), and the 1.14 GHz ECO has not started.
 
 ## Targets and results
 
-Figures come from run second-pass-eco (RTL 587c51c, the RTL freeze; every stage made by the scripts of commit 64d1a03, at eight threads), and the sign-off verdict from `signoff run signoff/emt.toml --record` on that build, run in this checkout at commit 00b8eee; runs are described in [runs/index.rst](runs/index.rst) and [runs/second-pass.rst](runs/second-pass.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The bench figures come from the same run. A clean clone of commit 00b8eee ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 15.5 minutes.
+Figures come from run second-pass-eco (RTL 587c51c, the RTL freeze; every stage made by the scripts of commit 64d1a03, at eight threads), and the sign-off verdict from `signoff run signoff/emt.toml --record` on that build, run in this checkout at commit 00b8eee; runs are described in [runs/index.rst](runs/index.rst) and [runs/second-pass.rst](runs/second-pass.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The bench figures come from the same run. A clean clone of commit d7a9551 ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 17 minutes (00b8eee before it: the same in 15.5).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Open (each own figure in signoff/pending):
 - in run second-pass-eco, `make signoff` reported the floorplan check failed: that run used the check of 64d1a03, which stopped its chain walk at the scan_out gates' new output buffers; the check of 00b8eee passes on the same placed database (all nine items) and is what CI runs.
 
 Known weaknesses:
-- Setup slack at SS is +9.9 ps, on the 120-load net that selects the SRAM write data from u_hash.init_e1; the net is a buffer tree of five levels, and its far loads lost 14 ps between global route and extraction.
+- Setup slack at SS is +9.9 ps, on the 120-load net that selects the SRAM write data from u_hash.init_e1; the net is a tree of five buffers and a gate, and in run second-pass the worst setup slack went from +3.7 ps at global route to -10.8 ps after extraction, on this path, before the eco stage repaired it.
 - The eco stage routes the whole block again, as the router keeps no wires of its own in a new session (runs/second-pass.rst): 34 minutes for 11 changed cells. Its setup repair sizes only, since buffer removal and rebuffering crashed the resizer on the routed database.
 - The router's own check (drt::check_drc) reports 280 markers on the final database of second-pass-eco (223 in first-pass, M2 and M3), although the router ended with 0 and neither the routing check nor the DRC deck reports them; they are not explained.
 - The DRC deck ran on 115 of the die's 572 windows, as the sign-off command chooses them.
