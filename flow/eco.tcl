@@ -3,10 +3,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # Timing ECO on the routed database
 # The last slew, setup and hold misses after detailed routing are repaired
 # on extracted parasitics, by buffering for slew, sizing gates for setup and
-# adding hold buffers. Cells that
-# the repair does not touch stay where they are (locked while the new and
-# resized cells are legalized), and the block is routed again from its
-# guides. With nothing to repair, the database passes through unchanged.
+# adding hold buffers. Cells that the repair does not touch stay where they
+# are (locked while the new and resized cells are legalized), and the block
+# is routed again from its guides. With nothing to repair, or a repair that
+# changes no cell, the database passes through with its wires.
 # ECO_SDC names the constraints (the functional SDC by default) and ECO_NAME
 # the stage, so that a later round can run at another clock period.
 set eco_name [setting ECO_NAME eco]
@@ -172,12 +172,16 @@ if {[violations]} {
         }
     }
     global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
-    foreach net [signal_nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    # Only a changed cell calls for routing; without one the wires stay, and
+    # the figures below rightly come from the extraction before.
+    if {$changed_cells} {
+        foreach net [signal_nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        tee -variable route_log [list detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1 {*}[setting ECO_DRT_ARGS ""]]
+        set router_violations [drt::detailed_route_num_drvs]
     }
-    tee -variable route_log [list detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1 {*}[setting ECO_DRT_ARGS ""]]
-    set router_violations [drt::detailed_route_num_drvs]
 }
 
 save_stage $eco_name

@@ -21,13 +21,7 @@ foreach vt $vt_list {
 }
 filler_placement $fill_cells
 check_placement -verbose
-# global_connect leaves don't-touch cells alone (the scan_out buffers were
-# marked so up to commit 64d1a03), so the mark is lifted while the supplies
-# are connected.
-set kept [lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; set inst }]
-foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
-foreach inst $kept { $inst setDoNotTouch 1 }
 
 # Fill is placed after routing, so its M1 is held against the wires here.
 drt::check_drc -output_file $report_dir/finish_drc.rpt
