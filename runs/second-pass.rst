@@ -8,7 +8,7 @@ The RTL of commit 587c51c (the RTL freeze), built by ``make signoff THREADS=8 SI
 
 .. image:: second-pass.png
 
-Every stage of second-pass-eco was therefore made by the scripts of commit 64d1a03, but not in one command from an empty folder. Commits 9675445 and 00b8eee, which follow, change the scan_out buffers (no longer don't-touch) and the floorplan check; with the first of them ``make`` reruns every stage from global placement, which has not been done.
+Every stage of second-pass-eco was therefore made by the scripts of commit 64d1a03, but not in one command from an empty folder. Commits 9675445, 00b8eee and 2fab0a3, which follow, change the scan_out buffers (no longer don't-touch), the floorplan check, and the eco and finish stages (eco keeps the wires when its repair changes no cell; finish no longer lifts don't-touch marks, which only builds from before 9675445 needed); with the first of them ``make`` reruns every stage from global placement, which has not been done.
 
 Changes since first-pass
 ------------------------

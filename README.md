@@ -50,7 +50,7 @@ Open (each own figure in signoff/pending):
 - the clock tree's insertion delay, twice the target;
 - the locked planned size (94,000 cells) is twice the requirements' 47,000;
 - the 1.14 GHz timing ECO;
-- no single `make signoff` has yet run from an empty folder through the eco stage: run second-pass was stopped after its sign-off command by a kill meant for another run, before its own checks, and commits 9675445 (scan_out buffers no longer don't-touch) and 00b8eee (floorplan check) came after the run, so `make` reruns every stage from global placement on this checkout;
+- no single `make signoff` has yet run from an empty folder through the eco stage: run second-pass was stopped after its sign-off command by a kill meant for another run, before its own checks, and commits 9675445 (scan_out buffers no longer don't-touch), 00b8eee (floorplan check) and 2fab0a3 (eco routes again only when a cell changed; finish no longer lifts don't-touch marks) came after the run, so `make` reruns every stage from global placement on this checkout; the eco and finish changes of 2fab0a3 have not been run;
 - in run second-pass-eco, `make signoff` reported the floorplan check failed: that run used the check of 64d1a03, which stopped its chain walk at the scan_out gates' new output buffers; the check of 00b8eee passes on the same placed database (all nine items) and is what CI runs.
 
 Known weaknesses:
