@@ -8,7 +8,7 @@ The sign-off command passes at 1.10 GHz: its whole run on the database of run se
 
 ## Targets and results
 
-Figures come from run second-pass-eco (RTL 587c51c, the RTL freeze; every stage made by the scripts of commit 64d1a03, at eight threads), and the sign-off verdict from `signoff run signoff/emt.toml --record` on that build, run in this checkout at commit 00b8eee; runs are described in [runs/index.rst](runs/index.rst) and [runs/second-pass.rst](runs/second-pass.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The bench figures come from the same run. A clean clone of commit d7a9551 ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 17 minutes (00b8eee before it: the same in 15.5).
+Figures come from run second-pass-eco (RTL 587c51c, the RTL freeze; every stage made by the scripts of commit 64d1a03, at eight threads), and the sign-off verdict from `signoff run signoff/emt.toml --record` on that build, run in this checkout at commit 00b8eee; runs are described in [runs/index.rst](runs/index.rst) and [runs/second-pass.rst](runs/second-pass.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The bench figures come from the same run. A clean clone of commit 9e8843c ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 15 minutes (d7a9551 and 00b8eee before it: the same in 17 and 15.5).
 
 | target | specification | measured | run |
 |---|---|---|---|
