@@ -37,6 +37,10 @@ proc pin_center {shape} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc arrival {name} { return [get_property [get_pins $name] arrival_max_rise] }
+
 # root gates
 # The root is where the trunk from core_clk reaches the middle of the core.
 # Each root gate goes there with the cell that drives its enable. The enable
@@ -119,6 +123,66 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# registers on port paths: the clock pins of the registers that the key,
+# register and scan inputs reach, and of those that drive the outputs
+proc port_register_pins {} {
+    set pins {}
+    foreach pin [get_fanout -from [get_ports {key_* reg_req reg_write reg_addr* reg_wdata* scan_in*}] -flat -endpoints_only] {
+        lappend pins "[get_full_name [get_cells -of_objects $pin]]/CLK"
+    }
+    foreach pin [get_fanin -to [get_ports {key_ready result_* reg_ack reg_rdata* scan_out*}] -flat -startpoints_only] {
+        lappend pins [get_full_name $pin]
+    }
+    return [lsort -unique $pins]
+}
+
+# key branch
+# The builder balances the key gate, whose own branch has two levels, against
+# the six below the partner gates by a chain of delay buffers ahead of it. In
+# run third-pass that chain had seven, and the key stage's registers, which
+# are the larger part of the port registers, came 45.6 ps after the mean
+# register arrival at SS once routed (the limit is 5% of the period, 45.45),
+# against 38.9 ps here. Buffers of that chain are bypassed one by one while
+# that brings the key stage's mean offset nearer to the aim, which lies below
+# 0 by what routing added to it in that run.
+proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set key_aim -7.0
+set key_gate_clock [[$block findInst u_key_stage.u_key_gate.u_icg] findITerm CLK]
+set key_pins [lmap pin [port_register_pins] { if {![string match u_key_stage.* $pin]} continue; set pin }]
+set key_bypassed 0
+while 1 {
+    # the macros are off the tree here, and their clock pins have no arrival
+    set all_arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time] && abs($time) < 1e6} { lappend all_arrivals $time }
+    }
+    set offset [expr {[mean_of [lmap pin $key_pins { get_property [get_pins $pin] arrival_max_rise }]] - [mean_of $all_arrivals]}]
+    set driver [driver_of [$key_gate_clock getNet]]
+    if {$driver eq "NULL" || ![string match delaybuf* [$driver getName]]} break
+    set delay [expr {[arrival [pin_name [$driver findITerm Y]]] - [arrival [pin_name [$driver findITerm A]]]}]
+    if {abs($offset - $delay - $key_aim) >= abs($offset - $key_aim)} break
+    puts [format "key branch: %.1f ps after the mean register arrival, %s bypassed (%.1f ps)" $offset [$driver getName] $delay]
+    bypass_buffer $driver
+    incr key_bypassed
+    estimate_parasitics -placement
+}
+puts [format "key branch: %d delay buffers bypassed, key registers on port paths %.1f ps from the mean register arrival" \
+    $key_bypassed $offset]
+
 # macros back on the tree
 # Each macro is fed from a net of its own gated branch through two buffers,
 # one beside that net's driver and one beside the macro's clock pin, so that
@@ -134,10 +198,6 @@ set register_clocks {}
 foreach pin [all_registers -clock_pins] {
     if {![dict exists $macro_nets [get_full_name [get_cells -of_objects $pin]]]} { dict set register_clocks [get_full_name $pin] 1 }
 }
-
-proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-
-proc arrival {name} { return [get_property [get_pins $name] arrival_max_rise] }
 
 # outputs of the tree buffers below a gate
 proc branch_taps {net} {
@@ -328,13 +388,7 @@ dict for {name entry} $macro_table {
 }
 
 # registers on port paths, against the mean of their clock's registers
-set port_pins {}
-foreach pin [get_fanout -from [get_ports {key_* reg_req reg_write reg_addr* reg_wdata* scan_in*}] -flat -endpoints_only] {
-    lappend port_pins "[get_full_name [get_cells -of_objects $pin]]/CLK"
-}
-foreach pin [get_fanin -to [get_ports {key_ready result_* reg_ack reg_rdata* scan_out*}] -flat -startpoints_only] {
-    lappend port_pins [get_full_name $pin]
-}
+set port_pins [port_register_pins]
 puts $channel "\nregisters on port paths, late arrival at $slow_corner against the mean"
 foreach {clock period} [list core_clk $core_period_ps reg_clk 5000.0] {
     set arrivals {}
@@ -344,7 +398,7 @@ foreach {clock period} [list core_clk $core_period_ps reg_clk 5000.0] {
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set offsets {}
-    foreach name [lsort -unique $port_pins] {
+    foreach name $port_pins {
         if {[dict exists $arrivals $name]} { lappend offsets [expr {[dict get $arrivals $name] - $mean}] }
     }
     set offsets [lsort -real $offsets]

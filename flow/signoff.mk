@@ -14,8 +14,16 @@ GATING_REPORT ?= yes
 
 .PHONY: signoff signoff-only
 
+# Both revisions: the base's sign-off runs while the speed grade's rounds and
+# finish are made from it, and the speed grade's sign-off follows them.
 signoff: finish
-	@$(MAKE) --no-print-directory signoff-only
+	@mkdir -p $(SIGNOFF_OUT)-own; \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-only > $(SIGNOFF_OUT)-own/make.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$base || status=1; \
+	echo "base revision:"; cat $(SIGNOFF_OUT)-own/make.log; \
+	exit $$status
 
 # Every check runs even after a failure. Each own check that fails must have
 # its line in signoff/pending, under a key without a colon.
