@@ -35,18 +35,45 @@ if {[llength $untimed]} {
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 
+# The session reads a copy of the SDC without its set_driving_cell lines,
+# because write_timing_model folds the clock port's driver into every arc
+# (17 to 45 ps here), which makes hold at the top look better than in flat
+# timing. The drivers are put back for the written SDC, which keeps the
+# conditions that the block was signed off under.
+set channel [open $mode_sdc]
+set sdc_lines [split [read $channel] \n]
+close $channel
+set drivers [lsearch -all -inline -regexp $sdc_lines {^\s*set_driving_cell\s}]
+if {![llength $drivers]} {
+    error "views: no set_driving_cell line in $mode_sdc, so the model may still count a driver"
+}
+set model_sdc $view_dir/${top}_${mode}_${corner}_model.sdc
+set channel [open $model_sdc w]
+puts $channel [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}] \n]
+close $channel
+
 # The SPEF is read ahead of the SDC, because the SDC picks each port budget's
 # reference register by its clock latency, and that needs the wires. It is
 # read again afterwards, since the SDC's set_load is timed wrongly until then.
 read_spef $source_dir/final.spef
-read_sdc $mode_sdc
+read_sdc $model_sdc
 read_spef $source_dir/final.spef
+file delete $model_sdc
 
 # timing model
-# The model counts the driving cell that the SDC sets on every input (BUFx2),
-# clock ports too; the integration notes say so.
 if {$mode eq "func"} {
     write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
+}
+
+# insertion delay for the top's clock tree, from the bare clock pin
+foreach clock {core_clk reg_clk} {
+    puts [format "views: %s mean register arrival %.1f ps at %s in %s" \
+        $clock [mean_clock_arrival $clock] $corner $mode]
+}
+
+# the block's own drivers, for the written SDC
+foreach line $drivers {
+    eval $line
 }
 
 # The SDC is written out rather than copied. The mode's SDC sources the
