@@ -1,0 +1,444 @@
+Eridanus-EMT integration notes
+==============================
+
+``emt`` is a hard block of 258.768 x 216.0 um, placed sixteen times on the chip, four times in each ingress pipeline. Each instance takes keys from its pipeline's parser on the west edge and hands results to the action stage on the east edge. The register port, both clocks and both resets enter on the north edge, and the scan ports on the south edge. The block is hardened flat in ASAP7 with its nine SRAM macros inside and has no level below it. What is seen at its ports and registers is defined in the interface manual (*Eridanus-EMT interface*), and its structure in the specification (*Eridanus-EMT specification*).
+
+A figure that depends on a build names its run. Run third-pass is the 1.10 GHz base, and run third-pass, round 1 is the 1.14 GHz speed grade made from that database by the first ECO round. Every other figure is fixed by the flow or the constraints.
+
+Revisions
+---------
+
+Both revisions ship, the 1.14 GHz speed grade for the higher-bandwidth SKU. An instance takes the views of its SKU's revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - 1.10 GHz base
+     - 1.14 GHz speed grade
+   * - core_clk period
+     - 909 ps
+     - 877 ps
+   * - made by
+     - ``make finish``
+     - ``make eco-finish``, ECO round 1 (``eco/vt_swap.tcl``) on the base database
+   * - database, netlist, parasitics, layout
+     - ``build/emt/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+     - ``build/emt/eco/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+   * - hand-off views (``make views``)
+     - ``build/emt/views``
+     - ``build/emt/eco/views``
+   * - functional constraints
+     - ``flow/constraints/emt_func.sdc``
+     - ``flow/constraints/emt_eco_func.sdc``
+   * - shift constraints
+     - ``flow/constraints/emt_shift.sdc``
+     - ``flow/constraints/emt_shift.sdc``
+   * - sign-off configuration
+     - ``signoff/emt.toml``
+     - ``signoff/emt_eco.toml``
+   * - cell libraries
+     - ASAP7 RVT and LVT
+     - ASAP7 RVT, LVT and SLVT
+   * - sign-off verdict
+     - run third-pass: fails the clocks check only (port registers 45.6 ps from the mean clock arrival at SS against 45.45, one clock pin at 70.2 ps of slew at TT against 60)
+     - run third-pass, round 1: fails the clocks check only (the same two items, with a limit of 43.85 ps for the port registers)
+
+The speed grade keeps the base's outline, pins, power grid, macros, placement, clock tree and wires. ECO rounds may resize, swap threshold voltage, buffer or move standard cells, and round 1 only swaps cells to SLVT in place (17 of 52,734 cells in run third-pass, round 1). The abstract, the pin order and the supply pins below therefore serve both revisions, while the netlist, the parasitics, the layout and the timing models are each revision's own.
+
+Views
+-----
+
+``make views`` writes the files below for each revision. The timing models and the written SDC come from the routed database and its own SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``emt.gds``
+     - layout after fill
+   * - ``emt.lef``
+     - abstract with the signal pins, the supply pins and obstructions over the whole outline on M1 to M8
+   * - ``emt.v``
+     - netlist of standard cells and the nine macros
+   * - ``emt.spef``
+     - parasitics of the routed block
+   * - ``emt_SS.lib``, ``emt_TT.lib``, ``emt_FF.lib``
+     - timing models of the functional mode, one for each corner
+   * - ``emt_func.sdc``, ``emt_shift.sdc``
+     - the block's constraints of each mode, with the reference registers of the port budgets named
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - corner
+     - standard cells
+     - judged there by the sign-off
+   * - SS
+     - ASAP7 SS, 0.63 V, 100 C
+     - setup, hold
+   * - TT
+     - ASAP7 TT, 0.70 V, 25 C
+     - power, static IR drop, clock-pin slew
+   * - FF
+     - ASAP7 FF, 0.77 V, 0 C
+     - hold
+
+The SRAM macros have a typical view only, which every corner reads. The constraints give them 10% of on-chip variation against 5% on cells and nets, and any figure that rests on their view is an estimate.
+
+Each timing model is written in an OpenROAD session with only its corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output. The models count no driving cell at any input, clock pins included, so the top times its own drivers and clock slew. Input setup and hold constraints are scalars taken with an ideal edge at the pin, and output delays are tables over load. The clock pins carry the block's insertion delay as minimum and maximum clock tree paths.
+
+The written SDC keeps the conditions under which the block was signed off, with every input driven by BUFx2_ASAP7_75t_R and every output loaded with 4 fF. A port that the top drives more weakly or loads more heavily must be timed flat, from ``emt.v`` and ``emt.spef``, which is also how the chip's sign-off should time the instances.
+
+Floorplan and pins
+------------------
+
+The die is 258.768 x 216.0 um with its origin at the lower left corner, and the core is 254.448 x 211.68 um, inset 2.16 um on every side. The outline, the macros and the pin sides are fixed, and the sides below hold for the block in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 8 8 32
+
+   * - side
+     - ports
+     - pins
+     - layer
+     - span (run third-pass)
+   * - west
+     - key_valid, key_ready, key_data, key_tag
+     - 114
+     - M4
+     - y 99.804 to 116.076 um
+   * - east
+     - result_valid, result_hit, result_table, result_action, result_tag
+     - 35
+     - M4
+     - y 105.564 to 110.460 um
+   * - north
+     - core_clk, core_rst_n, reg_clk, reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - 87
+     - M5
+     - x 91.740 to 103.980 um
+   * - south
+     - scan_in, scan_en, test_mode, scan_out
+     - 18
+     - M5
+     - x 2.172 to 3.180 um and 86.124 to 87.420 um
+
+Signal pins stand on a 0.144 um pitch and are 0.024 um wide and 0.084 um deep, except core_clk, which is 0.5 um deep. The pin placer orders the pins of a side for wire length, not by bus index, so the order is given pin by pin under `Pin order`_.
+
+The block routes its signals on M1 to M7 and carries its supply on M8. The abstract obstructs M1 to M8 over the whole outline, so the top may route across an instance on M9 only. Every signal pin is reached at the die edge.
+
+The supply pins are horizontal M8 straps, 1.6 um wide, running from x 2.16 to 256.608 um. There are ten of each net, on a pitch of 21.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - net
+     - lower edges of the straps
+   * - VSS
+     - y 6.76 + 21.6 k um, k = 0 to 9
+   * - VDD
+     - y 9.96 + 21.6 k um, k = 0 to 9
+
+The chip's grid lands on these straps from M9. The block's own drop (see `Static IR drop`_) was computed with each strap an ideal source over its whole length, so any drop along the straps between the top's vias counts against the chip's share.
+
+Clocks
+------
+
+core_clk and reg_clk each enter at one M5 pin on the north edge. The floorplan places core_clk at x 99.036 um, just west of the north tier, and reg_clk lies beside it (see `Pin order`_). The block holds its own clock trees. It treats reg_clk as asynchronous to core_clk and crosses between them internally, so the top may derive reg_clk from any source, a divided core clock included, provided that its period is 5 ns and that the register master is clocked by the same reg_clk, balanced as below.
+
+Every port budget counts from the mean clock arrival at the block's registers. The top must therefore clock the parser's key registers, the action stage's result registers and the register master at the same time as the mean register of each instance, which means that its tree reaches each instance's clock pin earlier by the insertion delay below, at every corner. Skew between them adds to or takes from the budgets under `Port budgets`_.
+
+.. list-table:: Insertion delay from the clock pin, func mode
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - core_clk mean register arrival, bare pin (run third-pass)
+     - 312.3 ps
+     - 236.1 ps
+     - 193.2 ps
+   * - core_clk minimum to maximum clock tree path, model (run third-pass)
+     - 226.9 to 365.5 ps
+     - 177.8 to 275.8 ps
+     - 148.9 to 225.9 ps
+   * - core_clk mean register arrival, BUFx2 at the pin (run third-pass, sign-off)
+     - 357.4 ps
+     - 262.8 ps
+     - 210.4 ps
+   * - reg_clk mean register arrival, bare pin (run third-pass)
+     - 101.2 ps
+     - 76.8 ps
+     - 63.0 ps
+   * - reg_clk mean register arrival, BUFx2 at the pin (run third-pass, sign-off)
+     - 137.2 ps
+     - 98.4 ps
+     - 76.6 ps
+
+The bare-pin figures are the ones to balance against, taken with an ideal edge at the pin. The sign-off figures include the BUFx2 that the block's constraints put at each input, and the difference is that buffer's delay. The model's minimum and maximum clock tree paths are what a clock tree tool at the top reads, while the budgets count from the mean. Round 1 changed no clock cell, so the speed grade's insertion delays are the base's.
+
+Port budgets
+------------
+
+The budgets are fixed by the constraints, and count from the mean register arrival of the port's clock. An input budget is the latest arrival at the pin after that clock edge, and the block uses the rest of the period. An output budget is the time that the top may take from the pin to its capturing register, setup included. A minimum of 0 on an input means that its data may change no earlier than that edge. On an output it means that the top's path from the pin to its capturing register must cover that register's hold requirement by itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - ports
+     - clock
+     - func, 909 ps
+     - func, 877 ps
+     - shift, 10 ns
+   * - key_valid, key_data, key_tag (in)
+     - core_clk
+     - 364 ps, min 0
+     - 351 ps, min 0
+     - 3.0 ns, min 0
+   * - key_ready (out)
+     - core_clk
+     - 364 ps, min 0
+     - 351 ps, min 0
+     - 3.0 ns, min 0
+   * - result_valid, result_hit, result_table, result_action, result_tag (out)
+     - core_clk
+     - 409 ps, min 0
+     - 395 ps, min 0
+     - 3.0 ns, min 0
+   * - reg_req, reg_write, reg_addr, reg_wdata (in)
+     - reg_clk
+     - 2.5 ns, min 0
+     - 2.5 ns, min 0
+     - 3.0 ns, min 0
+   * - reg_ack, reg_rdata (out)
+     - reg_clk
+     - 2.5 ns, min 0
+     - 2.5 ns, min 0
+     - 3.0 ns, min 0
+   * - scan_in[7:1] (in), scan_out[7:1] (out)
+     - core_clk
+     - 364 ps, min 0
+     - 351 ps, min 0
+     - 3.0 ns, min 0
+   * - scan_in[0] (in), scan_out[0] (out)
+     - reg_clk
+     - 2.5 ns, min 0
+     - 2.5 ns, min 0
+     - 3.0 ns, min 0
+   * - scan_en, test_mode (in)
+     - core_clk
+     - held at 0
+     - held at 0
+     - 3.0 ns, min 0
+   * - core_rst_n, reg_rst_n (in)
+     -
+     - asynchronous
+     - asynchronous
+     - asynchronous
+
+The block's setup uncertainty is 27.3 ps on core_clk in both revisions and 150 ps on reg_clk, and its hold uncertainty is 8 ps. The top applies its own. The slack that the sign-off left on the port paths is the margin that the block holds beyond its budgets, with BUFx2 at the inputs and 4 fF at the outputs. The top must not rely on it, but it shows how far a port could move if its budget were changed.
+
+.. list-table:: Worst slack on port paths, func mode, sign-off command
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - setup at SS, 909 ps (877 ps)
+     - hold at SS
+     - hold at FF
+   * - key inputs
+     - 162.4 ps (143.4 ps)
+     - 62.4 ps
+     - 28.8 ps
+   * - key_ready
+     - 273.3 ps (254.3 ps)
+     - 198.6 ps
+     - 103.6 ps
+   * - result outputs
+     - 141.0 ps (123.0 ps)
+     - 122.0 ps
+     - 59.4 ps
+   * - register port inputs
+     - 1,579.3 ps (1,579.3 ps)
+     - 39.7 ps
+     - 17.2 ps
+   * - register port outputs
+     - 2,148.1 ps (2,148.1 ps)
+     - 116.4 ps
+     - 53.8 ps
+
+The figures are those of run third-pass, and those in parentheses of run third-pass, round 1, whose hold slacks are the base's. The worst key input is key_valid, which enables the key stage's clock gate at the west edge.
+
+Resets and clock crossings
+--------------------------
+
+Each reset pin may be asserted and released at any time, with no relation to either clock, and the top needs no synchronizer of its own. Both assertion and release pass a three-flop synchronizer on the reset's own clock, so a reset takes effect only while that clock runs, and a pulse must span at least two rising edges of it to be seen for certain. The interface manual (section Resets) gives the outcome at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - event
+     - key and result ports
+     - register port
+   * - core_rst_n falls
+     - key_ready, result_valid and the result fields fall at the third core_clk edge. Lookups in flight are lost, and no result comes for them.
+     - A command that the core had taken ends ABORTED. A COMMAND write or statistics read waits without acknowledge.
+   * - core_rst_n rises
+     - After the synchronizer, an initialisation walk of about 260 cycles runs with key_ready low, and key_ready then rises.
+     - STATUS.READY rises once the walk has ended.
+   * - reg_rst_n falls
+     - Lookups go on.
+     - reg_ack and reg_rdata fall at the third reg_clk edge, and no access is acknowledged until the release.
+   * - reg_rst_n rises
+     -
+     - Accesses are served again.
+
+No port takes a transfer while the logic behind it is in reset, and the closing outputs (key_ready, reg_ack) fall at a clock edge, so a neighbour sees only clean transitions. The instances leave reset independently, even on a common release, so the parser must wait for each instance's own key_ready. A core reset drops the results of the keys in flight, so the action stage must not count on one result for every key offered across a reset.
+
+Each port is synchronous to one clock (see `Port budgets`_). A COMMAND write or a statistics read crosses to the core inside the block, through two-flop synchronizers with its words held still while the qualifying level is up, so its acknowledge waits for a few cycles of both clocks. Every other register access is answered in the reg_clk domain.
+
+Scan and test
+-------------
+
+Every flip-flop except the 16 of the reset and crossing synchronizers is a scan flop. Chain 0 holds the reg_clk domain and chains 1 to 7 the core_clk domain, so no chain crosses a domain. The scan flops (SDFH) have only an inverted output, so every link of a chain inverts, and a chain of odd length delivers its scan input inverted.
+
+.. list-table:: Scan chains (run third-pass)
+   :header-rows: 1
+   :widths: 12 22 22 16 14 14
+
+   * - chain
+     - input
+     - output
+     - clock
+     - flops
+     - polarity
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - reg_clk
+     - 476
+     - true
+   * - 1 to 3
+     - scan_in[1] to scan_in[3]
+     - scan_out[1] to scan_out[3]
+     - core_clk
+     - 1,277 each
+     - inverted
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - core_clk
+     - 1,278
+     - true
+   * - 5, 6
+     - scan_in[5], scan_in[6]
+     - scan_out[5], scan_out[6]
+     - core_clk
+     - 1,277 each
+     - inverted
+   * - 7
+     - scan_in[7]
+     - scan_out[7]
+     - core_clk
+     - 1,278
+     - true
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - mode
+     - scan_en, test_mode
+     - behaviour
+   * - functional
+     - 0, 0
+     - scan_out is held at 0 by its test_mode gate, and the resets come through their synchronizers
+   * - shift
+     - 1, 1
+     - both clocks at 10 ns, every clock gate open through its test enable, SRAM enables low, both resets straight from their pins and held inactive by the tester
+
+Only these two modes are timed. The chains are stitched by placement, so their order and lengths change with each build, and the scan flop list of a build is in ``build/emt/reports/scan_chains.txt``.
+
+Power
+-----
+
+The figures below come from the testbench's sustained workload at TT with the routed parasitics, and from its idle window, in which the clock runs with no keys and no commands. The activity comes from a simulation without cell delays, so glitch power is not counted.
+
+.. list-table:: Power of one instance at TT
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 909 ps (run third-pass)
+     - 877 ps (run third-pass, round 1)
+   * - workload, total
+     - 64.44 mW
+     - 66.06 mW
+   * - standard cells
+     - 14.77 mW
+     - 15.47 mW
+   * - of which the clock network
+     - 3.35 mW
+     - 3.47 mW
+   * - SRAMs
+     - 49.67 mW
+     - 50.59 mW
+   * - leakage, SRAMs and standard cells
+     - 1.21 mW (SRAMs 1.16 mW)
+     - 1.21 mW (SRAMs 1.16 mW)
+   * - idle standard cells against full load
+     - 1.152 of 14.515 mW (7.9%)
+     - 1.185 of 14.548 mW (8.1%)
+
+The SRAMs' stated power is 3.0 mW for each of the seven 256x256 macros, 1.8 mW for the 256x128 and 1.0 mW for the 256x64, 23.8 mW in all. The sign-off command adds it to what the macros' typical-only views give (25.87 mW at 909 ps), so the SRAM figures are estimates. The idle figures count standard cells only, as the requirement does, and were measured by the project's idle check against its own full-load window. The SRAMs are disabled while idle, and their views give each a leakage of 0.129 mW.
+
+Static IR drop
+--------------
+
+The limit is 3% of 0.7 V per rail (21 mV) for the whole drop from the bumps to the cells, shared between the chip's levels because their drops add. The block's own drop runs from its M8 supply straps to the cell and macro pins. It was computed at TT with the workload's power, the SRAMs' stated power included, and with each strap an ideal source over its whole length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - block's own drop (run third-pass)
+     - left for the levels above
+     - speed grade (run third-pass, round 1)
+   * - VDD
+     - 0.79% (5.55 mV)
+     - 2.21% (15.45 mV)
+     - 0.82% (5.74 mV)
+   * - VSS
+     - 0.90% (6.30 mV)
+     - 2.10% (14.70 mV)
+     - 0.93% (6.50 mV)
+
+The chip's grid, bumps and package must therefore hold their drop to the instance's M8 straps within the remainder, 2.07% (14.5 mV) for the speed grade's VSS.
+
+Pin order
+---------
+
+The table below lists every signal pin by side, each side from its lower coordinate (west to east on the north and south edges, south to north on the west and east edges), with the offset of the pin's centre from the die's origin. It is generated from the routed database by ``scripts/pin_table.tcl``:
+
+::
+
+    openroad -no_init -no_splash -db build/emt/final.odb -exit scripts/pin_table.tcl
+
+and was last generated from run third-pass. The LEF abstract holds the exact pin shapes.
+
+.. csv-table::
+   :file: pins.csv
+   :header-rows: 1
+   :widths: 12 16 40 16 16
