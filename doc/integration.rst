@@ -129,7 +129,7 @@ The die is 258.768 x 216.0 um with its origin at the lower left corner, and the 
      - M5
      - x 2.172 to 3.180 um and 86.124 to 87.420 um
 
-Signal pins stand on a 0.144 um pitch and are 0.024 um wide and 0.084 um deep, except core_clk, which is 0.5 um deep. The pin placer orders the pins of a side for wire length, not by bus index, so the order is given pin by pin under `Pin order`_.
+Signal pins are 0.024 um wide and 0.084 um deep, and the pin placer spaces them 0.144 um apart. core_clk is placed on its own by the floorplan, 0.5 um deep, and may stand closer to its neighbours. The pin placer orders the pins of a side for wire length, not by bus index, so the order is given pin by pin under `Pin order`_.
 
 The block routes its signals on M1 to M7 and carries its supply on M8. The abstract obstructs M1 to M8 over the whole outline, so the top may route across an instance on M9 only. Every signal pin is reached at the die edge.
 
