@@ -49,3 +49,20 @@ The same command on the database of run third-pass (per-channel select registers
 The select net no longer fails, and the failing endpoints fell from 57 to 2 (TNS from -480.7 to -24.7 ps). The flow's own extraction gives the same figures. The second endpoint is the gating check of the update gate, whose enable comes from the core reset's third stage (design review R10).
 
 Round 1 of the speed grade (``make eco-finish``, on a copy of the third-pass build) swapped 17 LVT cells to SLVT (0.03% of 52,734) and read +8.5 ps at SS with the wires and parasitics unchanged. The sign-off command with signoff/emt_eco.toml passed slack, frozen, equiv, electrical, power and ir on it, and failed clocks on the two items that the base fails too (runs/third-pass.rst).
+
+Rebuilt base of run fourth-pass
+-------------------------------
+
+The same command on the base of run fourth-pass (the key branch of the tree trimmed, far sinks buffered), with the sign-off command's SS extraction of that database:
+
+::
+
+    period 877 ps
+    setup wns -11.1 ps  tns -17.9 ps  failing endpoints 2
+    cells on the worst path of each failing endpoint: 21 standard (4 flops), 0 macros
+    standard cells in the database (no taps, fill or decap): 52373, 4% of them: 2094
+    launch -> capture                  endpoints   worst ps  worst path
+    g_channel[0] -> u_select                   1      -11.1  g_channel[0].u_channel.hit_e3[2]$_DFF_P_/QN to u_select.main_action_e4[0]$_DFF_P_/D
+    u_core_reset -> u_clock_root               1       -6.8  u_core_reset.stage3$_DFF_P_/QN to u_clock_root.u_update_gate.u_icg/ENA
+
+The same two endpoints fail as on third-pass, by less. Round 1 of that run swapped 33 cells to SLVT and read +33.9 ps at SS in the sign-off command (runs/fourth-pass.rst).

@@ -98,6 +98,25 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - 0 (router), DRC deck passes
      - as third-pass, 17 cells to SLVT
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too) and `the ECO's size <eco-estimate.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco and third-pass are ``first-pass.png``, ``second-pass.png`` and ``third-pass.png``.
+   * - fourth-pass
+     - 4104659
+     - GDS and the sign-off of both revisions in one command from an empty folder, at 54f2a7d; routing fails, clocks by its stale pending row
+     - +20.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (router); the routing check fails on one M4 spacing to VDD; DRC deck passes
+     - 254.4 x 211.7 um core (fixed), 54.4%, 52,373 cells
+   * - fourth-pass-eco1
+     - 4104659
+     - speed grade round 1 (Vt swap) on fourth-pass, at 877 ps, in the same command
+     - +33.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - as fourth-pass
+     - as fourth-pass, 33 cells to SLVT
+
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too) and `the ECO's size <eco-estimate.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass and fourth-pass are ``first-pass.png``, ``second-pass.png``, ``third-pass.png`` and ``fourth-pass.png``.
 
 From first-pass on, slack and hold are the sign-off command's, on the routed database with its own extraction, in each mode and corner alone; TNS is the sum of the failing endpoints' slack at SS in func.

@@ -7,19 +7,19 @@ emt,bench_load_end_ns,4144.5
 emt,bench_load_start_ns,288.808
 emt,bench_max_latency_cycles,5
 emt,bench_stall_cycles_per_update,2
-emt,cell_area_um2,7523.75
+emt,cell_area_um2,7497.14
 emt,core_area_um2,53861.6
 emt,die_area_um2,55893.9
 emt,excepted_endpoints,3502
 emt,exceptions,20
-emt,hold_slack_ns,0.009186
+emt,hold_slack_ns,0.009272
 emt,max_delays_ns,15.909
 emt,period_ns,0.909
-emt,power_mw,64.4375
-emt,setup_slack_ns,0.012791
+emt,power_mw,64.3114
+emt,setup_slack_ns,0.020933
 emt,synth_cells,49311
 emt,timed_endpoints,43543
-emt,wire_length_um,495106
+emt,wire_length_um,494705
 emt_eco,bench_cycles,5669
 emt_eco,bench_idle_end_ns,5500.1
 emt_eco,bench_idle_start_ns,4409.31
@@ -28,17 +28,17 @@ emt_eco,bench_load_end_ns,4144.5
 emt_eco,bench_load_start_ns,288.808
 emt_eco,bench_max_latency_cycles,5
 emt_eco,bench_stall_cycles_per_update,2
-emt_eco,cell_area_um2,7523.75
+emt_eco,cell_area_um2,7497.14
 emt_eco,core_area_um2,53861.6
 emt_eco,die_area_um2,55893.9
-emt_eco,eco_touched_pct,0.0322373
+emt_eco,eco_touched_pct,0.0630096
 emt_eco,excepted_endpoints,3502
 emt_eco,exceptions,20
-emt_eco,hold_slack_ns,0.009186
+emt_eco,hold_slack_ns,0.009272
 emt_eco,max_delays_ns,15.877
 emt_eco,period_ns,0.877
-emt_eco,power_mw,66.0612
-emt_eco,setup_slack_ns,0.008482
+emt_eco,power_mw,65.933
+emt_eco,setup_slack_ns,0.033892
 emt_eco,synth_cells,49311
 emt_eco,timed_endpoints,43543
-emt_eco,wire_length_um,495106
+emt_eco,wire_length_um,494705
