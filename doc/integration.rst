@@ -3,7 +3,7 @@ Eridanus-EMT integration notes
 
 ``emt`` is a hard block of 258.768 x 216.0 um, placed sixteen times on the chip, four times in each ingress pipeline. Each instance takes keys from its pipeline's parser on the west edge and hands results to the action stage on the east edge. The register port, both clocks and both resets enter on the north edge, and the scan ports on the south edge. The block is hardened flat in ASAP7 with its nine SRAM macros inside and has no level below it. What is seen at its ports and registers is defined in the interface manual (*Eridanus-EMT interface*), and its structure in the specification (*Eridanus-EMT specification*).
 
-A figure that depends on a build names its run. Run third-pass is the 1.10 GHz base, and run third-pass, round 1 is the 1.14 GHz speed grade made from that database by the first ECO round. Every other figure is fixed by the flow or the constraints.
+A figure that depends on a build names its run. Run freeze is the 1.10 GHz base, and run freeze, round 1 is the 1.14 GHz speed grade made from that database by the first ECO round. Every other figure is fixed by the flow or the constraints.
 
 Revisions
 ---------
@@ -42,10 +42,10 @@ Both revisions ship, the 1.14 GHz speed grade for the higher-bandwidth SKU. An i
      - ASAP7 RVT and LVT
      - ASAP7 RVT, LVT and SLVT
    * - sign-off verdict
-     - run third-pass: fails the clocks check only (port registers 45.6 ps from the mean clock arrival at SS against 45.45, one clock pin at 70.2 ps of slew at TT against 60)
-     - run third-pass, round 1: fails the clocks check only (the same two items, with a limit of 43.85 ps for the port registers)
+     - run freeze: SIGNOFF PASS (``signoff/emt.toml``)
+     - run freeze, round 1: SIGNOFF PASS (``signoff/emt_eco.toml``)
 
-The speed grade keeps the base's outline, pins, power grid, macros, placement, clock tree and wires. ECO rounds may resize, swap threshold voltage, buffer or move standard cells, and round 1 only swaps cells to SLVT in place (17 of 52,734 cells in run third-pass, round 1). The abstract, the pin order and the supply pins below therefore serve both revisions, while the netlist, the parasitics, the layout and the timing models are each revision's own.
+The speed grade keeps the base's outline, pins, power grid, macros, placement, clock tree and wires. ECO rounds may resize, swap threshold voltage, buffer or move standard cells, and round 1 only swaps cells to SLVT in place (33 of 52,373 cells in run freeze, round 1). The abstract, the pin order and the supply pins below therefore serve both revisions, while the netlist, the parasitics, the layout and the timing models are each revision's own.
 
 Views
 -----
@@ -107,7 +107,7 @@ The die is 258.768 x 216.0 um with its origin at the lower left corner, and the 
      - ports
      - pins
      - layer
-     - span (run third-pass)
+     - span (run freeze)
    * - west
      - key_valid, key_ready, key_data, key_tag
      - 114
@@ -155,7 +155,7 @@ core_clk and reg_clk each enter at one M5 pin on the north edge. The floorplan p
 
 Every port budget counts from the mean clock arrival at the block's registers. The top must therefore clock the parser's key registers, the action stage's result registers and the register master at the same time as the mean register of each instance, which means that its tree reaches each instance's clock pin earlier by the insertion delay below, at every corner. Skew between them adds to or takes from the budgets under `Port budgets`_.
 
-.. list-table:: Insertion delay from the clock pin, func mode
+.. list-table:: Insertion delay from the clock pin, func mode, run freeze
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -163,28 +163,32 @@ Every port budget counts from the mean clock arrival at the block's registers. T
      - SS
      - TT
      - FF
-   * - core_clk mean register arrival, bare pin (run third-pass)
-     - 312.3 ps
-     - 236.1 ps
-     - 193.2 ps
-   * - core_clk minimum to maximum clock tree path, model (run third-pass)
-     - 226.9 to 365.5 ps
-     - 177.8 to 275.8 ps
-     - 148.9 to 225.9 ps
-   * - core_clk mean register arrival, BUFx2 at the pin (run third-pass, sign-off)
-     - 357.4 ps
-     - 262.8 ps
-     - 210.4 ps
-   * - reg_clk mean register arrival, bare pin (run third-pass)
-     - 101.2 ps
-     - 76.8 ps
-     - 63.0 ps
-   * - reg_clk mean register arrival, BUFx2 at the pin (run third-pass, sign-off)
-     - 137.2 ps
-     - 98.4 ps
-     - 76.6 ps
+   * - core_clk mean register arrival, bare pin
+     - 310.6 ps
+     - 234.9 ps
+     - 192.2 ps
+   * - core_clk minimum to maximum clock tree path, model
+     - 226.1 to 352.3 ps
+     - 177.1 to 270.4 ps
+     - 148.3 to 226.1 ps
+   * - core_clk mean register arrival, BUFx2 at the pin (sign-off)
+     - 354.7 ps
+     - 260.9 ps
+     - 209.0 ps
+   * - reg_clk mean register arrival, bare pin
+     - 101.5 ps
+     - 77.0 ps
+     - 63.1 ps
+   * - reg_clk minimum to maximum clock tree path, model
+     - 94.0 to 109.6 ps
+     - 71.5 to 83.4 ps
+     - 58.4 to 68.6 ps
+   * - reg_clk mean register arrival, BUFx2 at the pin (sign-off)
+     - 137.4 ps
+     - 98.6 ps
+     - 76.7 ps
 
-The bare-pin figures are the ones to balance against, taken with an ideal edge at the pin. The sign-off figures include the BUFx2 that the block's constraints put at each input, and the difference is that buffer's delay. The model's minimum and maximum clock tree paths are what a clock tree tool at the top reads, while the budgets count from the mean. Round 1 changed no clock cell, so the speed grade's insertion delays are the base's.
+The figures are those of run freeze. The bare-pin figures are the ones to balance against, taken with an ideal edge at the pin. The sign-off figures include the BUFx2 that the block's constraints put at each input, and the difference is that buffer's delay. The model's minimum and maximum clock tree paths are what a clock tree tool at the top reads, while the budgets count from the mean. Round 1 changed no clock cell, so the speed grade's insertion delays are the base's.
 
 Port budgets
 ------------
@@ -257,27 +261,27 @@ The block's setup uncertainty is 27.3 ps on core_clk in both revisions and 150 p
      - hold at SS
      - hold at FF
    * - key inputs
-     - 162.4 ps (143.4 ps)
-     - 62.4 ps
-     - 28.8 ps
+     - 111.6 ps (92.6 ps)
+     - 42.4 ps
+     - 22.7 ps
    * - key_ready
-     - 273.3 ps (254.3 ps)
-     - 198.6 ps
-     - 103.6 ps
+     - 272.4 ps (253.4 ps)
+     - 198.5 ps
+     - 102.8 ps
    * - result outputs
-     - 141.0 ps (123.0 ps)
-     - 122.0 ps
-     - 59.4 ps
+     - 138.4 ps (120.4 ps)
+     - 123.6 ps
+     - 60.2 ps
    * - register port inputs
-     - 1,579.3 ps (1,579.3 ps)
-     - 39.7 ps
-     - 17.2 ps
+     - 1,581.5 ps (1,581.5 ps)
+     - 39.3 ps
+     - 16.7 ps
    * - register port outputs
-     - 2,148.1 ps (2,148.1 ps)
-     - 116.4 ps
-     - 53.8 ps
+     - 2,142.9 ps (2,142.9 ps)
+     - 115.8 ps
+     - 53.3 ps
 
-The figures are those of run third-pass, and those in parentheses of run third-pass, round 1, whose hold slacks are the base's. The worst key input is key_valid, which enables the key stage's clock gate at the west edge.
+The figures are those of run freeze, and those in parentheses of run freeze, round 1, whose hold slacks are the base's. The worst key input is key_valid, which enables the key stage's clock gate at the west edge.
 
 Resets and clock crossings
 --------------------------
@@ -313,7 +317,7 @@ Scan and test
 
 Every flip-flop except the 16 of the reset and crossing synchronizers is a scan flop. Chain 0 holds the reg_clk domain and chains 1 to 7 the core_clk domain, so no chain crosses a domain. The scan flops (SDFH) have only an inverted output, so every link of a chain inverts, and a chain of odd length delivers its scan input inverted.
 
-.. list-table:: Scan chains (run third-pass)
+.. list-table:: Scan chains (run freeze)
    :header-rows: 1
    :widths: 12 22 22 16 14 14
 
@@ -380,17 +384,17 @@ The figures below come from the testbench's sustained workload at TT with the ro
    :widths: 40 30 30
 
    * - figure
-     - 909 ps (run third-pass)
-     - 877 ps (run third-pass, round 1)
+     - 909 ps (run freeze)
+     - 877 ps (run freeze, round 1)
    * - workload, total
-     - 64.44 mW
-     - 66.06 mW
+     - 64.31 mW
+     - 65.93 mW
    * - standard cells
-     - 14.77 mW
-     - 15.47 mW
+     - 14.64 mW
+     - 15.34 mW
    * - of which the clock network
-     - 3.35 mW
-     - 3.47 mW
+     - 3.34 mW
+     - 3.45 mW
    * - SRAMs
      - 49.67 mW
      - 50.59 mW
@@ -398,8 +402,8 @@ The figures below come from the testbench's sustained workload at TT with the ro
      - 1.21 mW (SRAMs 1.16 mW)
      - 1.21 mW (SRAMs 1.16 mW)
    * - idle standard cells against full load
-     - 1.152 of 14.515 mW (7.9%)
-     - 1.185 of 14.548 mW (8.1%)
+     - 1.136 of 14.389 mW (7.9%)
+     - 1.168 of 14.421 mW (8.1%, run fourth-pass, round 1)
 
 The SRAMs' stated power is 3.0 mW for each of the seven 256x256 macros, 1.8 mW for the 256x128 and 1.0 mW for the 256x64, 23.8 mW in all. The sign-off command adds it to what the macros' typical-only views give (25.87 mW at 909 ps), so the SRAM figures are estimates. The idle figures count standard cells only, as the requirement does, and were measured by the project's idle check against its own full-load window. The SRAMs are disabled while idle, and their views give each a leakage of 0.129 mW.
 
@@ -413,13 +417,13 @@ The limit is 3% of 0.7 V per rail (21 mV) for the whole drop from the bumps to t
    :widths: 16 28 28 28
 
    * - rail
-     - block's own drop (run third-pass)
+     - block's own drop (run freeze)
      - left for the levels above
-     - speed grade (run third-pass, round 1)
+     - speed grade (run freeze, round 1)
    * - VDD
-     - 0.79% (5.55 mV)
-     - 2.21% (15.45 mV)
-     - 0.82% (5.74 mV)
+     - 0.79% (5.51 mV)
+     - 2.21% (15.49 mV)
+     - 0.81% (5.70 mV)
    * - VSS
      - 0.90% (6.30 mV)
      - 2.10% (14.70 mV)
@@ -436,7 +440,7 @@ The table below lists every signal pin by side, each side from its lower coordin
 
     openroad -no_init -no_splash -db build/emt/final.odb -exit scripts/pin_table.tcl
 
-and was last generated from run third-pass. The LEF abstract holds the exact pin shapes.
+and was last generated from run freeze. The LEF abstract holds the exact pin shapes.
 
 .. csv-table::
    :file: pins.csv

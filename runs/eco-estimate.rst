@@ -66,3 +66,5 @@ The same command on the base of run fourth-pass (the key branch of the tree trim
     u_core_reset -> u_clock_root               1       -6.8  u_core_reset.stage3$_DFF_P_/QN to u_clock_root.u_update_gate.u_icg/ENA
 
 The same two endpoints fail as on third-pass, by less. Round 1 of that run swapped 33 cells to SLVT and read +33.9 ps at SS in the sign-off command (runs/fourth-pass.rst).
+
+The frozen base of run freeze, whose only change is the reroute of three nets after the detailed route, gives exactly the same lines with its own sign-off SS extraction, and its round 1 is recorded in runs/speed-grade.rst.

@@ -117,6 +117,25 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - as fourth-pass
      - as fourth-pass, 33 cells to SLVT
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too) and `the ECO's size <eco-estimate.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass and fourth-pass are ``first-pass.png``, ``second-pass.png``, ``third-pass.png`` and ``fourth-pass.png``.
+   * - freeze
+     - 4104659
+     - GDS and the sign-off of both revisions in one command from an empty folder, at e320bec; SIGNOFF PASS for both; netlist freeze
+     - +20.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (router), routing, DRC and LVS checks pass
+     - 254.4 x 211.7 um core (fixed), 54.4%, 52,373 cells
+   * - freeze-eco1
+     - 4104659
+     - speed grade round 1 (Vt swap) on the frozen base, at 877 ps, in the same command; SIGNOFF PASS
+     - +33.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - as freeze
+     - as freeze, 33 cells to SLVT
+
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1) and `the ECO's size <eco-estimate.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``.
 
 From first-pass on, slack and hold are the sign-off command's, on the routed database with its own extraction, in each mode and corner alone; TNS is the sum of the failing endpoints' slack at SS in func.

@@ -15,7 +15,7 @@ emt,exceptions,20
 emt,hold_slack_ns,0.009272
 emt,max_delays_ns,15.909
 emt,period_ns,0.909
-emt,power_mw,64.3114
+emt,power_mw,64.3115
 emt,setup_slack_ns,0.020933
 emt,synth_cells,49311
 emt,timed_endpoints,43543
