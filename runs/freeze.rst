@@ -1,7 +1,7 @@
 freeze: the frozen base and the speed grade from one command
 ============================================================
 
-``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` ran once, uninterrupted, in a clean clone of commit e320bec with an empty HOME and an empty build folder (start 02:07 UTC, base GDS at 04:39 UTC, both sign-off verdicts by 05:25 UTC). Both revisions ended SIGNOFF PASS: ``SIGNOFF PASS emt: 28 passed`` and ``SIGNOFF PASS emt_eco: 29 passed``. Every own check of the base passed, and the speed grade's shift and SLVT checks passed (its idle check was still running when this record was written). Netlist freeze is declared on this run's base.
+``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` ran once, uninterrupted, in a clean clone of commit e320bec with an empty HOME and an empty build folder (start 02:07 UTC, base GDS at 04:39 UTC, the make done at 05:48 UTC after 3 h 40 min 46 s, exit status 0). Both revisions ended SIGNOFF PASS: ``SIGNOFF PASS emt: 28 passed`` and ``SIGNOFF PASS emt_eco: 29 passed``. Every own check of both revisions passed. Netlist freeze is declared on this run's base.
 
 .. image:: freeze.png
 
@@ -127,7 +127,7 @@ Base: floorplan, xreset on the RTL and the netlist, shift (9,417 flops in chains
     u_clock_root.u_statistics_gate         85.1      244.5      916.2
     u_key_stage.u_key_gate                 84.3      279.2      956.7
 
-Speed grade: shift and SLVT (33 of 52,373 cells, 0.06%) passed.
+Speed grade: shift, SLVT (33 of 52,373 cells, 0.06%) and idle power (``idle PASS: idle 1.168 mW over full load 14.421 mW is 8.1% (limit 15%)``) passed.
 
 ``make views`` ran afterwards in the same clone at two threads and wrote the views of both revisions (one session for each corner and one for the shift SDC).
 

@@ -38,7 +38,7 @@ Figures come from run freeze (commit e320bec, eight threads), described in [runs
 | pins | keys west, results east, register port and clocks north | all on their sides (floorplan check) | the same |
 | routing | signals on M1 to M7 | 0 router violations, 495 mm of wire; the routing, DRC and LVS checks pass (the kit has no antenna rules) | the same wires |
 | SLVT share | at most 25% of cells | 0 (own check) | 33 of 52,373, 0.06% (own check) |
-| idle standard-cell power | at most 15% of full load | 7.9%: 1.136 mW idle against 14.389 mW under the workload, at TT (own check) | 8.1% in fourth-pass (1.168 of 14.421 mW); the own check of run freeze was still running at this commit |
+| idle standard-cell power | at most 15% of full load | 7.9%: 1.136 mW idle against 14.389 mW under the workload, at TT (own check) | 8.1%: 1.168 mW idle against 14.421 mW at 877 ps (own check) |
 | workload power at TT | | 64.31 mW, of which 49.67 mW the SRAMs' | 65.93 mW, of which 50.59 mW the SRAMs' |
 | static IR drop | at most 3% per rail | 0.90% at most (VSS) | 0.93% at most (VSS) |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | the same RTL |
@@ -83,7 +83,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its own checks (constraints read cleanly, no unconstrained endpoint, legal macros, connected supplies), the early sign-off on the placed database, and the floorplan check.
 
-The whole sign-off of both revisions, from a clean checkout (in run freeze at eight threads with seven sign-off jobs: 2 hours 32 minutes to the base's GDS, of which 1 hour 47 minutes detailed route with its reroutes, and about 65 minutes more for both sign-offs and their own checks):
+The whole sign-off of both revisions, from a clean checkout (in run freeze at eight threads with seven sign-off jobs: 2 hours 32 minutes to the base's GDS, of which 1 hour 47 minutes detailed route with its reroutes, and 3 hours 41 minutes for the whole make, exit status 0):
 
     make signoff
 
