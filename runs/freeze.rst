@@ -142,3 +142,14 @@ The base of this run is the frozen database. Its netlist and routed database, wi
     94eed0ed356bee0ecf98834029c775cc747b1079b474eb7cd6a0d7ed714a44e4  build/emt/final.odb
 
 The speed grade's round 1 ran on that database in the same command (runs/speed-grade.rst).
+
+Release
+-------
+
+After the make, ``signoff run signoff/emt.toml --release -j 6 -D build_dir=build/emt`` and the same with ``signoff/emt_eco.toml`` ran in the same clone on the same build, side by side:
+
+::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS emt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS emt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -54,13 +54,13 @@ Closed:
 - constraints for func and shift at 909 ps, and for func at 877 ps (`flow/constraints/emt_eco_func.sdc`), and the sign-off configurations of both revisions;
 - the flow from RTL to GDS in one command: synthesis, floorplan (fixed outline), power grid, scan swap, chain stitching by clock gate, placement, clock tree (LVT, the key branch trimmed to the mean arrival, far sinks buffered), global and detailed routing with a reroute of signal nets that the router's check pairs with a supply net, the timing ECO on the routed database (`eco`), fill and GDS;
 - SIGNOFF PASS of the base and of the speed grade from one `make signoff` (run freeze), with every own check passing, and netlist freeze of the base (above);
+- release 1.0: `signoff run --release` on the build of run freeze gave `SIGNOFF PASS emt: 29 passed` and `SIGNOFF PASS emt_eco: 30 passed` (the record check included, against runs/signoff.csv of that run), and the release is tagged v1.0;
 - the speed grade's round 1 (`eco/vt_swap.tcl`, 33 cells to SLVT), its record and per-round table (runs/speed-grade.rst);
 - the hand-off views of both revisions (`make views`), with timing models written without the input drivers, and the integration notes (doc/integration.rst);
 - the four-state reset check passes on the RTL and on the netlists; the router check's markers are explained (runs/router-markers.rst).
 
 Open:
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; signoff/pending, clock_insertion);
-- the release runs (`signoff run --release`) of both revisions were still running at this commit, so 1.0 is not tagged.
 
 Known weaknesses:
 - The eco stage's incremental route does not route clean. On second-pass-eco's routed database (11 changed cells, eight threads, a trial run after third-pass) the router first stopped with DRT-1231 on a pin of a net that the ECO had not touched (net10558); the retry, with that net stripped too, rerouted 24 nets, the others keeping their wires going in, but ended with 243 violations, all between a rerouted net and another (the wires of the other nets were not compared before and after) (SS setup -1.3 ps, FF hold +5.1 ps). The stage now falls back to routing every signal net from its guides whenever a violation is left, as it did in second-pass-eco (0 violations in 34 minutes); that fallback code has not been run since it was added. In third-pass the stage had nothing to repair.
