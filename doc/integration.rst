@@ -188,7 +188,7 @@ Every port budget counts from the mean clock arrival at the block's registers. T
      - 98.6 ps
      - 76.7 ps
 
-The figures are those of run freeze. The bare-pin figures are the ones to balance against, taken with an ideal edge at the pin. The sign-off figures include the BUFx2 that the block's constraints put at each input, and the difference is that buffer's delay. The model's minimum and maximum clock tree paths are what a clock tree tool at the top reads, while the budgets count from the mean. Round 1 changed no clock cell, so the speed grade's insertion delays are the base's.
+The bare-pin figures are the ones to balance against, taken with an ideal edge at the pin. The sign-off figures include the BUFx2 that the block's constraints put at each input, and the difference is that buffer's delay. The model's minimum and maximum clock tree paths are what a clock tree tool at the top reads, while the budgets count from the mean. Round 1 changed no clock cell, so the speed grade's insertion delays are the base's.
 
 Port budgets
 ------------

@@ -13,7 +13,7 @@ Changes since fourth-pass
 
 The synthesis, placement, tree and first detailed route were the same as in fourth-pass (runs/fourth-pass.rst), so the key branch, far-sink buffer and hold figures there hold here too.
 
-Stage times at eight threads: synthesis 173 s, floorplan 16 s, grid 146 s, scan 12 s, global placement 365 s, detailed placement 93 s, clock tree 408 s, global route 1,140 s, detailed route with the reroute 6,440 s, eco 103 s, finish 228 s; the speed grade's round 1 109 s and its finish 273 s. Until about 02:45 UTC the sign-off runs of fourth-pass and a trial shared the machine, so the early stages ran slower than in fourth-pass. The detailed route took 2,806 s in fourth-pass; here the three router checks over the die took about 4 minutes each and the two reroutes about 25 minutes each, since the router still runs its first iteration over the whole die.
+Stage times at eight threads: synthesis 173 s, floorplan 16 s, grid 146 s, scan 14 s, global placement 365 s, detailed placement 93 s, clock tree 408 s, global route 1,140 s, detailed route with the reroute 6,440 s, eco 103 s, finish 228 s; the speed grade's round 1 109 s and its finish 273 s. Until about 03:15 UTC the sign-off runs of fourth-pass, a trial of the reroute and a CI trial shared the machine, so the early stages ran slower than in fourth-pass. The detailed route took 2,806 s in fourth-pass; here the three router checks over the die took about 4 minutes each and the two reroutes about 25 minutes each, since the router still runs its first iteration over the whole die.
 
 Detailed route and the reroute
 ------------------------------

@@ -19,7 +19,7 @@ The flow runs the same at a pinned thread count: runs fourth-pass and freeze (bo
 
 ## Targets and results
 
-Figures come from run freeze (commit e320bec, eight threads), described in [runs/freeze.rst](runs/freeze.rst), with the older runs in [runs/index.rst](runs/index.rst) and the speed grade's rounds in [runs/speed-grade.rst](runs/speed-grade.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone.
+Figures come from run freeze (commit e320bec, eight threads), described in [runs/freeze.rst](runs/freeze.rst), with the older runs in [runs/index.rst](runs/index.rst) and the speed grade's rounds in [runs/speed-grade.rst](runs/speed-grade.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. A clean clone of commit e737081 ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 15 minutes (e320bec before it: the same in 17).
 
 | target | specification | 1.10 GHz base | 1.14 GHz speed grade |
 |---|---|---|---|
@@ -63,12 +63,11 @@ Open:
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; signoff/pending, clock_insertion);
 
 Known weaknesses:
-- The eco stage's incremental route does not route clean. On second-pass-eco's routed database (11 changed cells, eight threads, a trial run after third-pass) the router first stopped with DRT-1231 on a pin of a net that the ECO had not touched (net10558); the retry, with that net stripped too, rerouted 24 nets, the others keeping their wires going in, but ended with 243 violations, all between a rerouted net and another (the wires of the other nets were not compared before and after) (SS setup -1.3 ps, FF hold +5.1 ps). The stage now falls back to routing every signal net from its guides whenever a violation is left, as it did in second-pass-eco (0 violations in 34 minutes); that fallback code has not been run since it was added. In third-pass the stage had nothing to repair.
+- The eco stage's incremental route does not route clean. On second-pass-eco's routed database (11 changed cells, eight threads, a trial run after third-pass) the router first stopped with DRT-1231 on a pin of a net that the ECO had not touched (net10558); the retry, with that net stripped too, rerouted 24 nets, the others keeping their wires going in, but ended with 243 violations, all between a rerouted net and another (the wires of the other nets were not compared before and after) (SS setup -1.3 ps, FF hold +5.1 ps). The stage now falls back to routing every signal net from its guides whenever a violation is left, as it did in second-pass-eco (0 violations in 34 minutes). That fallback has not run since it was added, because the stage had nothing to repair in runs third-pass, fourth-pass and freeze.
 - The flow itself does not check clock-pin slew at TT or the port-register spread after routing; it reports them at the tree stage with placement parasitics only.
 - At 877 ps the base fails setup on two endpoints, g_channel[0].u_channel.hit_e3 to u_select.main_action_e4 (-11.1 ps) and the core reset to the update gate's enable (-6.8 ps); round 1 mends both by Vt.
-- The router left a signal wire too close to VDD without counting it (run fourth-pass). The reroute of commit e320bec mended it, but leaves two pairs of signal nets with VSS on M4 that the router's own check reports over the die and the sign-off command does not; their new wires took the same place twice, and the two reroutes cost about 50 minutes of the detailed-route stage.
-- The eco stage's fallback to a full route has still not run: in runs fourth-pass and freeze the stage had nothing to repair.
-- The router's own check (drt::check_drc) reports markers on the final database (230 in third-pass, 280 in second-pass-eco) that neither the routing check nor the DRC deck reports. In second-pass-eco all lay on the check's own tile lines and moved with the tiles (runs/router-markers.rst), so they are taken as artefacts; the whole die was not checked at a moved tiling.
+- The router left a signal wire too close to VDD without counting it (run fourth-pass). The reroute of commit e320bec mended it, but leaves two pairs of signal nets with VSS on M4 that the router's own check reports over the die and the sign-off command does not; their new wires took the same place twice, and the two reroutes cost about 50 minutes of the detailed-route stage. The stage routes those nets a second time although the same set came back, and it strips wires with its own loop where flow/eco.tcl has a procedure for it. Stopping when the set repeats would save about 25 minutes; both are left as they are, since changing the detailed-route stage after netlist freeze would change the frozen database.
+- The router's own check (drt::check_drc) reports markers on the final database (275 in freeze, 230 in third-pass, 280 in second-pass-eco) that neither the routing check nor the DRC deck reports. In second-pass-eco all lay on the check's own tile lines and moved with the tiles (runs/router-markers.rst), so they are taken as artefacts; the whole die was not checked at a moved tiling.
 - The DRC deck ran on 115 of the die's 572 windows, as the sign-off command chooses them.
 - Two mutants survive with no test that could show them from the ports: the counter SRAM's write enable stuck at 1 (every counter read is followed by a write of the same word), and the register block reloading the command key in every cycle, which shows only if staging changes between raising the request and the core's copy, and one four-phase master cannot cause that.
 - Verilator stops with an internal error when the testbench is built with `--trace`; the idle-power check therefore records the stimulus and replays it on the netlist.
