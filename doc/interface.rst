@@ -111,7 +111,11 @@ opcode command staging needed               effect
                                             of a higher table (main before A), writing the new
                                             copy before it clears the old one
 4      READ    LOCATION                     returns the entry at table, set and way
+5      SEARCH  KEY0 to KEY3                 reports where the key is stored, and changes
+                                            nothing (release 1.1)
 ====== ======= ============================ ==================================================
+
+SEARCH is new in release 1.1, and in release 1.0 opcode 5 ends ABORTED. It probes the staged key as the search step of INSERT, DELETE and MOVE does, reading all eight table macros whatever the filters hold. It changes no entry, filter counter, staging or READBACK register, and of the statistics counters it adds 1 to COMMANDS only.
 
 Result codes, in STATUS.CODE:
 
@@ -124,14 +128,16 @@ code name        when                                         STATUS location
 3    DELETED     DELETE cleared the entry                     the freed entry
 4    MOVED       MOVE wrote the new copy and cleared the old  the new copy
 5    READ_DONE   READ returned the entry into READBACK        the location read
-6    NOT_FOUND   DELETE or MOVE of a key that is not stored   0
+6    NOT_FOUND   DELETE, MOVE or SEARCH of a key that is not  0
+                 stored
 7    FULL        INSERT found no free way in any table        0
 8    NO_ROOM     MOVE of a main entry, or with no free way    the stored entry
                  in a higher table
 9    ABORTED     see below                                    0
+10   FOUND       SEARCH found the key (release 1.1)           the entry
 ==== =========== ============================================ =====================
 
-A command ends ABORTED, at once and without reaching the core, when its opcode is not 1 to 4, when a staging register it needs has not been written since the last register reset, or when a READ names table 3 or a way that the table lacks (main has ways 0 to 11, A ways 0 and 1, B way 0). A command that the core had taken also ends ABORTED when a core reset cuts it short.
+A command ends ABORTED, at once and without reaching the core, when its opcode is 0, 6 or 7 (in release 1.0 also 5), when a staging register it needs has not been written since the last register reset, or when a READ names table 3 or a way that the table lacks (main has ways 0 to 11, A ways 0 and 1, B way 0). A command that the core had taken also ends ABORTED when a core reset cuts it short.
 
 A COMMAND write is acknowledged when the core has copied the command, or at once when it ends ABORTED on the register side. BUSY is 1 from that acknowledge until the result is in STATUS. A COMMAND write made while BUSY is 1, or while the core is not ready, waits without acknowledge until the previous command's result has been recorded, both clock-domain handshakes are idle and the core is ready. STATUS can be read at any time and is acknowledged at once.
 
@@ -144,12 +150,13 @@ INSERT  2 (1 when it ends FULL)
 DELETE  2 (1 when it ends NOT_FOUND)
 MOVE    3 (1 when it ends NOT_FOUND or NO_ROOM)
 READ    1
+SEARCH  1
 ======= ===================================
 
 Filters
 -------
 
-Each backup table has a Bloom filter of two segments, and a backup table is read only when its filter hits. A filter bit is set while its 3-bit counter is not zero. A new entry of a backup table (INSERTED or MOVED into it) increments the counters of its two filter bits. A DELETE of a backup entry, and the old copy of a MOVE out of a backup table, decrement them. A counter that reaches 7 stays at 7 and its bit stays set until a core reset. UPDATED changes no counter. The hash masks, the filter geometry and the counter layout are given in the Eridanus-EMT specification (sections Hashing and Filters). The filter state is visible through FILTER_A and FILTER_B.
+Each backup table has a Bloom filter of two segments, and a lookup reads a backup table only when its filter hits. A filter bit is set while its 3-bit counter is not zero. A new entry of a backup table (INSERTED or MOVED into it) increments the counters of its two filter bits. A DELETE of a backup entry, and the old copy of a MOVE out of a backup table, decrement them. A counter that reaches 7 stays at 7 and its bit stays set until a core reset. UPDATED changes no counter. The hash masks, the filter geometry and the counter layout are given in the Eridanus-EMT specification (sections Hashing and Filters). The filter state is visible through FILTER_A and FILTER_B.
 
 Where requests meet
 -------------------
