@@ -1,7 +1,7 @@
 Eridanus-EMT design review
 ==========================
 
-Before design work began, the plan was given, with the requirements and the reference document (*A Low-Cost and High-Performance Virus Scanning Engine Using a Binary CAM Emulator and an MPU*), to engineers who had no part in it. Concrete cases were worked through it step by step, and only faults that a failing case could show were kept. The plan was then fixed, and the specification (*Eridanus-EMT specification*) and the interface manual (*Eridanus-EMT interface*) carry the fixes. Cases C1 to C3 were found in later work on the reset, command and clock-gating behaviour, and their fixes are in the same documents.
+Before design work began, the plan was given, with the requirements and the reference document (*A Low-Cost and High-Performance Virus Scanning Engine Using a Binary CAM Emulator and an MPU*), to engineers who had no part in it. Concrete cases were worked through it step by step, and only faults that a failing case could show were kept. The plan was then fixed, and the specification (*Eridanus-EMT specification*) and the interface manual (*Eridanus-EMT interface*) carry the fixes. Cases C1 to C3 were found in later work on the reset, command and clock-gating behaviour, and their fixes are in the same documents. Findings S1 and S2 come from the review of the SEARCH command of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,14 @@ Before design work began, the plan was given, with the requirements and the refe
      - Leaf gates stayed closed in reset, so statistics counters behind them kept stale values after a core reset. The key stage's valid bit, clocked only through its leaf gate, kept its value through the reset, so a key accepted on the last edge before the reset could still be looked up after release.
      - The key stage's valid bit is ungated, and every leaf gate that clocks resettable registers is forced open while its domain is in reset.
      - bench run core_reset (statistics read zero after a core reset; one result per accepted key in every run)
+   * - S1
+     - low
+     - SEARCH was first defined to read a backup table only on its filter hit, with its statistics left open. With no lookups offered, a SEARCH of a key stored in backup A would then be expected to raise FILTER_A, although the update read reads every backup macro and counts only COMMANDS. Gating the update read by the filter instead would let an INSERT whose filter misses take way 0 of A as free and overwrite a stored entry.
+     - SEARCH probes as the other commands do, reading all eight table macros whatever the filters say, and adds 1 to COMMANDS and to no other counter (release 1.1).
+     - release 1.1 bench run search (every statistics counter read before and after SEARCH hits in main, A way 0, A way 1 and B and two misses, with no lookups offered: only COMMANDS rises, by 1 each)
+   * - S2
+     - low
+     - The release 1.0 testbench and model require opcode 5 to end ABORTED, so on the release 1.1 RTL the bench fails, and the model would treat opcode 5 as READ.
+     - The testbench and model changes belong to the same ECO patch as the RTL: SEARCH in the model's abort and apply rules, code 10, and opcodes 0, 6 and 7 aborted.
+     - release 1.1 bench runs registers and search (opcodes 0, 6 and 7, and SEARCH with no staging and with each of KEY0 to KEY3 missing after a register reset, end ABORTED), on the patched RTL and on the final netlists of both release 1.1 revisions (gate simulation)
+

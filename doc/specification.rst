@@ -329,7 +329,7 @@ These figures confirm the planned estimates for a full backup A, which were 28% 
 Update engine
 -------------
 
-The semantics of INSERT, DELETE, MOVE and READ, their result codes and their key slots are those of the interface manual (sections Commands, Filters and Where requests meet). The update engine takes one command at a time from the bridge and sends its operations down the lookup pipeline at E0 in place of keys. Each operation takes one key slot, with key_ready low in that cycle.
+The semantics of INSERT, DELETE, MOVE, READ and SEARCH, their result codes and their key slots are those of the interface manual (sections Commands, Filters and Where requests meet). The update engine takes one command at a time from the bridge and sends its operations down the lookup pipeline at E0 in place of keys. Each operation takes one key slot, with key_ready low in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +345,10 @@ The semantics of INSERT, DELETE, MOVE and READ, their result codes and their key
      - update read, then a write of the new copy, then a write that clears the old copy
    * - READ
      - a read of the addressed word, which is captured for READBACK
+   * - SEARCH
+     - update read only (release 1.1)
 
-The update read reads all eight table macros at the key's sets whatever the filters say, compares as a lookup does, and loads the partner registers. A command that ends at its first operation (FULL, NOT_FOUND, NO_ROOM, READ_DONE) takes that one slot. A write acts on a main macro at E2 and on a backup macro at E3, as a lookup's read would.
+The update read reads all eight table macros at the key's sets whatever the filters say, compares as a lookup does, and loads the partner registers. A command that ends at its first operation (FULL, NOT_FOUND, NO_ROOM, READ_DONE, FOUND) takes that one slot. SEARCH, new in release 1.1, is decided from the update read alone: the engine reports FOUND with the table, way and set of the hit, or NOT_FOUND with location 0, and issues no write and no counter work. Release 1.1 leaves the engine's states and registers as they are. Only the decision of the result code and location and the register side's decode of the opcodes that abort change. A write acts on a main macro at E2 and on a backup macro at E3, as a lookup's read would.
 
 The engine keeps these order rules:
 

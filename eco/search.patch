@@ -633,7 +633,7 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
    // watchdog
    initial begin
      #(1us);
-@@ -2214,6 +2650,10 @@
+@@ -2214,6 +2650,17 @@
        "reg_reset": test_reg_reset();
        "workload": test_workload();
        "random": test_random();
@@ -641,6 +641,13 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
 +      "search_updates": test_search_updates();
 +      "search_statistics": test_search_statistics();
 +      "search_resets": test_search_resets();
++      "search": begin
++        test_search_tables();
++        test_search_updates();
++        // the abort checks need staging that is empty since a register reset
++        reg_reset_pulse();
++        test_search_statistics();
++      end
        default: error({"unknown test ", test_name});
      endcase
      drain();
