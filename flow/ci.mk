@@ -4,6 +4,8 @@ SIGNOFF_JOBS ?= 4
 CI_CONFIG ?= signoff/emt.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT ?= build/ci
+CI_SEARCH_CONFIG ?= signoff/emt_search.toml
+CI_SEARCH_CHECKS ?= lock,design,bench
 CI_DB ?= $(or $(BUILD_DIR),build/emt)/place.odb
 CI_FLOW_STEPS := ci-flow ci-early ci-floorplan
 
@@ -36,9 +38,13 @@ ci-test:
 	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/summary.txt; \
 	test $$failed -eq 0
 
-# sources, bench and mutants
+# sources, bench and mutants, and the release 1.1 bench on the patched sources
 ci-function:
-	$(SIGNOFF) run $(CI_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function
+	@status=0; \
+	$(SIGNOFF) run $(CI_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function || status=1; \
+	$(MAKE) --no-print-directory search-sources || status=1; \
+	$(SIGNOFF) run $(CI_SEARCH_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SEARCH_CHECKS) --out $(CI_OUT)/function-search || status=1; \
+	exit $$status
 
 # flow to global placement
 ci-flow:

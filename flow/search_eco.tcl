@@ -122,6 +122,11 @@ set channel [open $eco_dir/route_nets.txt w]
 puts $channel [join $route_nets "\n"]
 close $channel
 
+# every net whose pins changed, the removed ones too, for the wire comparison
+set channel [open $eco_dir/changed_nets.txt w]
+puts $channel [join $patch_nets "\n"]
+close $channel
+
 # moves of the new cells by the legalizer, and the fill they took
 set channel [open $eco_dir/reports/patched.txt w]
 puts $channel "cells added: [llength $patch_cells]"

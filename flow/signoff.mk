@@ -9,20 +9,32 @@ SIGNOFF_FLAGS ?=
 # each own check with the signoff/pending key that lists it while it misses
 OWN_CHECKS ?= check-floorplan:floorplan check-xreset:xreset check-shift:shift check-slvt:slvt_share check-idle:idle_power
 OWN_CHECK_ARGS ?= CHECK_DB=$(BUILD_DIR)/place.odb XRESET_NETLIST=$(BUILD_DIR)/final.v
-# the gating report reads the base's database; empty to leave it out
+# the gating report reads the base's database, or the one that GATING_ENV names; empty to leave it out
 GATING_REPORT ?= yes
+GATING_ENV ?=
 
 .PHONY: signoff signoff-only
 
-# Both revisions: the base's sign-off runs while the speed grade's rounds and
-# finish are made from it, and the speed grade's sign-off follows them.
+# All four revisions. The base's sign-off runs while the speed grade's round
+# and the release 1.1 ECO are made from it, and each release 1.1 sign-off
+# starts when its release 1.0 counterpart has ended, so that no more than
+# two sign-off runs share the machine.
 signoff: finish
-	@mkdir -p $(SIGNOFF_OUT)-own; \
+	@mkdir -p $(SIGNOFF_OUT)-own $(ECO_SIGNOFF_OUT)-own $(SEARCH_SIGNOFF_OUT)-own $(SEARCH_ECO_SIGNOFF_OUT)-own; \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-only > $(SIGNOFF_OUT)-own/make.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco > $(ECO_SIGNOFF_OUT)-own/make.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory search-eco-wires || status=1; \
 	wait $$base || status=1; \
-	echo "base revision:"; cat $(SIGNOFF_OUT)-own/make.log; \
+	$(MAKE) --no-print-directory signoff-search > $(SEARCH_SIGNOFF_OUT)-own/make.log 2>&1 & search=$$!; \
+	wait $$eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-search > $(SEARCH_ECO_SIGNOFF_OUT)-own/make.log 2>&1 & search_eco=$$!; \
+	wait $$search || status=1; \
+	wait $$search_eco || status=1; \
+	for revision in base:$(SIGNOFF_OUT) speed-grade:$(ECO_SIGNOFF_OUT) release-1.1-base:$(SEARCH_SIGNOFF_OUT) \
+	  release-1.1-speed-grade:$(SEARCH_ECO_SIGNOFF_OUT); do \
+	  echo "$${revision%%:*} revision:"; cat $${revision#*:}-own/make.log; \
+	done; \
 	exit $$status
 
 # Every check runs even after a failure. Each own check that fails must have
@@ -50,7 +62,7 @@ signoff-only:
 	  fi; \
 	done; \
 	if [ -n "$(GATING_REPORT)" ]; then \
-	  CORNER=SS openroad -no_init -no_splash -exit scripts/gating_report.tcl > $(SIGNOFF_OUT)-own/gating_SS.log 2>&1 \
+	  env $(GATING_ENV) CORNER=SS openroad -no_init -no_splash -exit scripts/gating_report.tcl > $(SIGNOFF_OUT)-own/gating_SS.log 2>&1 \
 	    && grep -A8 '^gating check' $(SIGNOFF_OUT)-own/gating_SS.log | tee $(SIGNOFF_OUT)-own/gating_SS.txt \
 	    || { echo "gating report failed, see $(SIGNOFF_OUT)-own/gating_SS.log"; status=1; }; \
 	fi; \

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set corner [setting CORNER $slow_corner]
+foreach vt [setting GATING_EXTRA_VT {}] { lappend vt_list $vt }
 set spef [setting SPEF_FILE $build_dir/final.spef]
 foreach file [list $build_dir/final.odb $spef $func_sdc] {
     if {![file exists $file]} { error "gating report: missing $file" }

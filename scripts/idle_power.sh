@@ -18,7 +18,8 @@ fail() {
   exit 1
 }
 
-for file in "$odb_file" "$sdc_file" design.json tests/power/emt_power_record.sv \
+design_json=${DESIGN_JSON:-design.json}
+for file in "$odb_file" "$sdc_file" "$design_json" tests/power/emt_power_record.sv \
   tests/power/emt_power_replay.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -44,12 +45,12 @@ python3 scripts/sim_models.py "$work_dir/models" 2> "$work_dir/models.log" \
 # workload on the RTL, recording the stimulus at the ports
 # Icarus cannot compile the bench, and Verilator stops with an internal error when it traces it, so
 # the bench runs untraced in Verilator and its stimulus is replayed on the netlist in Icarus.
-design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read design.json"
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "cannot read design.json"
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "cannot read design.json"
+design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+  || fail "cannot read $design_json"
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json") \
+  || fail "cannot read $design_json"
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json") \
+  || fail "cannot read $design_json"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module emt_power_record -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   -Mdir "$work_dir/obj" -o emt_power_record $design_files $bench_files tests/power/emt_power_record.sv \
