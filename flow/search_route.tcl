@@ -17,6 +17,9 @@ set input_def $work_dir/input.def
 set scratch_def $work_dir/scratch.def
 set wires_file $work_dir/wires.txt
 set scratch_status $work_dir/scratch_status.txt
+set round_db $work_dir/round.odb
+set round_nets_file $work_dir/round_nets.txt
+set round_blockages [setting ROUTE_ROUND_BLOCKAGES {}]
 set route_script [file normalize [info script]]
 
 proc read_net_names {file} {
@@ -157,11 +160,16 @@ proc wire_opcodes {wire} {
 }
 
 if {$route_step eq "hold"} {
-    # scratch DEF: listed nets without wires, every other net special
-    read_db $route_input
+    # scratch DEF: the round's nets without wires, every other net special
+    read_db $round_db
     set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
     set listed {}
-    foreach name [read_net_names $route_nets_file] { dict set listed [[find_net $block $name] getName] 1 }
+    foreach name [read_net_names $round_nets_file] { dict set listed [[find_net $block $name] getName] 1 }
+    foreach blockage $round_blockages {
+        lassign $blockage layer x1 y1 x2 y2
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
     set held 0
     set shapes 0
     foreach net [$block getNets] {
@@ -239,6 +247,7 @@ read_db $route_input
 set_thread_count $threads
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
 
 set names [read_net_names $route_nets_file]
 if {![llength $names]} { error "$route_name: $route_nets_file lists no net" }
@@ -252,7 +261,7 @@ foreach name $names {
     # clock tree's wires stay as they are.
     if {[$net getSigType] eq "CLOCK"} { error "$route_name: $name is a clock net, which this stage does not route" }
     dict set listed [$net getName] $net
-    dict set plain_names [string map {\\ ""} [$net getName]] 1
+    dict set plain_names [string map {\\ ""} [$net getName]] [$net getName]
 }
 set stripped 0
 dict for {name net} $listed {
@@ -262,97 +271,148 @@ dict for {name net} $listed {
 puts "$route_name: [dict size $listed] listed nets, $stripped of them still had wires (destroyed)"
 write_def $input_def
 
-# ROUTE_REUSE_SCRATCH = 1 splices and checks again the scratch route of an
-# earlier run of the same input and list
-set times {}
-set reuse [expr {[setting ROUTE_REUSE_SCRATCH 0] && [file exists $wires_file] && [file exists $scratch_status]}]
-foreach {step log} [list hold $work_dir/hold.log scratch $work_dir/scratch.log] {
-    set session_status 0
-    if {$reuse} continue
-    set step_start [clock seconds]
-    file delete $wires_file $scratch_status
-    set session_status [run_session $step $log]
-    if {$session_status && $step eq "hold"} {
-        error "$route_name: the $step session failed, see $log"
+# the router's check over the die, as {type sources layer box} for each
+# marker that names a listed net
+# Markers that name no listed net were in the input already (the check's
+# tiles leave some on the frozen database) and are only counted.
+proc check_die {file} {
+    drt::check_drc -output_file $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set markers 0
+    set found {}
+    set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+        incr markers
+        set nets {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            set plain [string map {\\ ""} $name]
+            if {[dict exists $::plain_names $plain]} { lappend nets [dict get $::plain_names $plain] }
+        }
+        if {![llength $nets]} continue
+        set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $::dbu)} }]
+        lappend found [list $type $sources $layer $box $nets]
     }
-    dict set times $step [expr {[clock seconds] - $step_start}]
+    return [list $markers $found]
 }
-if {![file exists $scratch_status]} { error "$route_name: the scratch session ended without a status, see $work_dir/scratch.log" }
-set channel [open $scratch_status]
-set status_lines [split [string trim [read $channel]] "\n"]
-close $channel
-if {[lindex $status_lines 0 0] eq "failed"} {
-    foreach line [lrange $status_lines 1 end] {
-        lassign $line kind pin net role
-        puts "$route_name: the router found no access point on $pin (net $net, $role)"
-    }
-    error "$route_name: detailed route failed in the scratch session ([lindex $status_lines 0 1]); no wire was spliced and no net is routed again"
-}
-if {$session_status} { error "$route_name: the scratch session failed after routing, see $work_dir/scratch.log" }
-set router_violations [lindex $status_lines 0 1]
 
-# splice the new wires
-# Layers, vias and rules are found by name. A block via that the input
-# lacks stops the stage, as the router here uses the technology's vias.
-set channel [open $wires_file]
+# rounds
+# The scratch router does not hold corner spacing against special wires,
+# which the check over the die then finds on the spliced database. Each
+# listed net that a marker names is routed again in the next round, with an
+# obstruction over the marker's place, bloated by 10 nm.
+set max_rounds [setting ROUTE_ROUNDS 3]
+set round_nets [dict keys $listed]
+set blockages {}
+set times {}
+set round_lines {}
 set spliced {}
-set encoder [odb::dbWireEncoder]
-while {[gets $channel line] >= 0} {
-    switch [lindex $line 0] {
-        net {
-            set name [lindex $line 1]
-            if {![dict exists $listed $name]} { error "$route_name: the scratch session routed $name, which is not listed" }
-            set net [dict get $listed $name]
-            set ndr [$net getNonDefaultRule]
-            $encoder begin [odb::dbWire_create $net]
-            set junctions {}
+for {set round 1} {1} {incr round} {
+    foreach name $round_nets { strip_wire [dict get $listed $name] }
+    write_db $round_db
+    set channel [open $round_nets_file w]
+    puts $channel [join $round_nets "\n"]
+    close $channel
+    set ::env(ROUTE_ROUND_BLOCKAGES) $blockages
+
+    foreach {step log} [list hold $work_dir/hold_$round.log scratch $work_dir/scratch_$round.log] {
+        set step_start [clock seconds]
+        file delete $wires_file $scratch_status
+        set session_status [run_session $step $log]
+        if {$session_status && $step eq "hold"} {
+            error "$route_name: the $step session failed, see $log"
         }
-        path {
-            lassign $line kind layer_name type rule_name
-            set layer [$tech findLayer $layer_name]
-            if {$rule_name eq ""} {
-                $encoder newPath $layer $type
-            } else {
-                set rule [$block findNonDefaultRule $rule_name]
-                if {$rule eq "NULL"} { set rule [$tech findNonDefaultRule $rule_name] }
-                $encoder newPath $layer $type [$rule getLayerRule $layer]
+        dict set times ${step}_$round [expr {[clock seconds] - $step_start}]
+    }
+    if {![file exists $scratch_status]} { error "$route_name: the scratch session ended without a status, see $log" }
+    set channel [open $scratch_status]
+    set status_lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {[lindex $status_lines 0 0] eq "failed"} {
+        foreach line [lrange $status_lines 1 end] {
+            lassign $line kind pin net role
+            puts "$route_name: the router found no access point on $pin (net $net, $role)"
+        }
+        error "$route_name: detailed route failed in the scratch session ([lindex $status_lines 0 1]); no wire was spliced and no net is routed again"
+    }
+    if {$session_status} { error "$route_name: the scratch session failed after routing, see $log" }
+    set router_violations [lindex $status_lines 0 1]
+
+    # splice the new wires
+    # Layers, vias and rules are found by name. A block via that the input
+    # lacks stops the stage, as the router here uses the technology's vias.
+    set channel [open $wires_file]
+    set encoder [odb::dbWireEncoder]
+    while {[gets $channel line] >= 0} {
+        switch [lindex $line 0] {
+            net {
+                set name [lindex $line 1]
+                if {$name ni $round_nets} { error "$route_name: the scratch session routed $name, which is not listed" }
+                set net [dict get $listed $name]
+                $encoder begin [odb::dbWire_create $net]
+                set junctions {}
             }
-        }
-        junction - short - vwire {
-            lassign $line kind junction layer_name type
-            set layer [$tech findLayer $layer_name]
-            set target [dict get $junctions $junction]
-            switch $kind {
-                junction { $encoder newPath $target $type }
-                short { $encoder newPathShort $target $layer $type }
-                vwire { $encoder newPathVirtualWire $target $layer $type }
+            path {
+                lassign $line kind layer_name type rule_name
+                set layer [$tech findLayer $layer_name]
+                if {$rule_name eq ""} {
+                    $encoder newPath $layer $type
+                } else {
+                    set rule [$block findNonDefaultRule $rule_name]
+                    if {$rule eq "NULL"} { set rule [$tech findNonDefaultRule $rule_name] }
+                    $encoder newPath $layer $type [$rule getLayerRule $layer]
+                }
             }
-        }
-        point { dict set junctions [lindex $line 1] [$encoder addPoint {*}[lrange $line 2 end]] }
-        point_ext { dict set junctions [lindex $line 1] [$encoder addPoint {*}[lrange $line 2 end]] }
-        tech_via {
-            set via [$tech findVia [lindex $line 2]]
-            if {$via eq "NULL"} { error "$route_name: no technology via [lindex $line 2]" }
-            dict set junctions [lindex $line 1] [$encoder addTechVia $via]
-        }
-        via {
-            set via [$block findVia [lindex $line 2]]
-            if {$via eq "NULL"} { error "$route_name: the input has no via [lindex $line 2]" }
-            dict set junctions [lindex $line 1] [$encoder addVia $via]
-        }
-        rect { $encoder addRect {*}[lrange $line 1 end] }
-        iterm {
-            set inst [$block findInst [lindex $line 1]]
-            $encoder addITerm [$inst findITerm [lindex $line 2]]
-        }
-        bterm { $encoder addBTerm [$block findBTerm [lindex $line 1]] }
-        end {
-            $encoder end
-            lappend spliced $name
+            junction - short - vwire {
+                lassign $line kind junction layer_name type
+                set layer [$tech findLayer $layer_name]
+                set target [dict get $junctions $junction]
+                switch $kind {
+                    junction { $encoder newPath $target $type }
+                    short { $encoder newPathShort $target $layer $type }
+                    vwire { $encoder newPathVirtualWire $target $layer $type }
+                }
+            }
+            point - point_ext { dict set junctions [lindex $line 1] [$encoder addPoint {*}[lrange $line 2 end]] }
+            tech_via {
+                set via [$tech findVia [lindex $line 2]]
+                if {$via eq "NULL"} { error "$route_name: no technology via [lindex $line 2]" }
+                dict set junctions [lindex $line 1] [$encoder addTechVia $via]
+            }
+            via {
+                set via [$block findVia [lindex $line 2]]
+                if {$via eq "NULL"} { error "$route_name: the input has no via [lindex $line 2]" }
+                dict set junctions [lindex $line 1] [$encoder addVia $via]
+            }
+            rect { $encoder addRect {*}[lrange $line 1 end] }
+            iterm { $encoder addITerm [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]] }
+            bterm { $encoder addBTerm [$block findBTerm [lindex $line 1]] }
+            end {
+                $encoder end
+                lappend spliced $name
+            }
         }
     }
+    close $channel
+
+    set check_start [clock seconds]
+    lassign [check_die $report_dir/${route_name}_drc.rpt] markers new_markers
+    dict set times check_$round [expr {[clock seconds] - $check_start}]
+    lappend round_lines [format "round %d: %d nets routed, %d obstructions, %d router violations, %d markers, %d on listed nets" \
+        $round [llength $round_nets] [llength $blockages] $router_violations $markers [llength $new_markers]]
+    puts "$route_name: [lindex $round_lines end]"
+    if {$router_violations || ![llength $new_markers] || $round >= $max_rounds} break
+
+    set offenders {}
+    foreach marker $new_markers {
+        lassign $marker type sources layer box nets
+        lassign $box x1 y1 x2 y2
+        lappend blockages [list $layer [expr {$x1 - 10}] [expr {$y1 - 10}] [expr {$x2 + 10}] [expr {$y2 + 10}]]
+        foreach name $nets { dict set offenders $name 1 }
+    }
+    set round_nets [dict keys $offenders]
 }
-close $channel
 
 # Every listed net with two or more pins must have come back routed.
 set unrouted {}
@@ -362,30 +422,7 @@ dict for {name net} $listed {
     }
 }
 
-# router's check over the die
-# Markers that name no listed net were in the input already (the check's
-# tiles leave some on the frozen database) and are counted apart.
-set drc_file $report_dir/${route_name}_drc.rpt
-set check_start [clock seconds]
-drt::check_drc -output_file $drc_file
-dict set times check [expr {[clock seconds] - $check_start}]
-set channel [open $drc_file]
-set drc_text [read $channel]
-close $channel
-set markers 0
-set new_markers {}
-foreach {match type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $drc_text] {
-    incr markers
-    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] { string map {\\ ""} $name }]
-    foreach name $names {
-        if {[dict exists $plain_names $name]} {
-            lappend new_markers "$type: $sources"
-            break
-        }
-    }
-}
-
-# held nets that the scratch route's violations pair with a listed net
+# held nets that the last scratch route's violations pair with a listed net
 set blocking {}
 if {$router_violations} {
     set channel [open $report_dir/${route_name}_route_drc.rpt]
@@ -422,20 +459,24 @@ if {$failed} {
 } else {
     write_db $route_output
 }
+file delete $round_db
 dict set times total [expr {[clock seconds] - $start}]
 
 set channel [open $report_dir/$route_name.txt w]
 puts $channel "input: $route_input"
 puts $channel "listed nets: [dict size $listed] ($stripped had wires, destroyed here)"
-puts $channel "nets spliced from the scratch route: [llength $spliced]"
+puts $channel [join $round_lines "\n"]
 puts $channel "listed nets left without wires: [llength $unrouted] [lrange $unrouted 0 9]"
-puts $channel "router violations in the scratch route: $router_violations"
+puts $channel "router violations in the last scratch route: $router_violations"
 if {[dict size $blocking]} {
     puts $channel "held nets in those violations: [dict size $blocking] (listed in $work_dir/blocking_nets.txt; add them to ROUTE_NETS to route them again)"
 }
 puts $channel "held nets whose wires differ from the input: $held_changed"
 puts $channel "router check over the die: $markers markers, [llength $new_markers] of them on listed nets"
-foreach marker [lrange $new_markers 0 49] { puts $channel "  $marker" }
+foreach marker [lrange $new_markers 0 49] {
+    lassign $marker type sources layer box
+    puts $channel "  $type on $layer at $box: $sources"
+}
 dict for {step seconds} $times { puts $channel "time $step: $seconds s" }
 puts $channel "result: [expr {$failed ? "FAILED, written to [file rootname $route_output]_failed.odb" : "written to $route_output"}]"
 close $channel
