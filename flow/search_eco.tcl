@@ -138,4 +138,6 @@ foreach inst $new_cells {
     puts $channel [format "  %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+puts $channel "fill dropped:"
+foreach name $fill_dropped { puts $channel "  $name" }
 close $channel
