@@ -180,7 +180,55 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
      end
      next = states[states.size() - 1].copy();
      outcome = next.apply(c.op, c.key, c.action, c.table_id, c.set, c.way);
-@@ -1176,12 +1191,13 @@
+@@ -1053,6 +1068,47 @@
+     return key;
+   endfunction
+ 
++  // a key that shares no set, filter row or filter column with the given
++  // keys, and hits no filter
++  function automatic key_t unrelated_key(key_t keys[$]);
++    key_t key;
++    bit shared;
++    do begin
++      key = random_key();
++      shared = committed.filter_hit(key, TABLE_A) || committed.filter_hit(key, TABLE_B);
++      foreach (keys[i])
++        for (int table_id = TABLE_MAIN; table_id <= TABLE_B; table_id++) begin
++          if (set_of(key, table_id) == set_of(keys[i], table_id)) shared = 1;
++          if (table_id != TABLE_MAIN)
++            for (int segment = 0; segment < 2; segment++)
++              if (emt_hash::filter_row(key, table_id, segment) == emt_hash::filter_row(keys[i], table_id, segment) ||
++                  emt_hash::filter_column(key, table_id, segment) == emt_hash::filter_column(keys[i], table_id, segment))
++                shared = 1;
++        end
++    end while (shared);
++    return key;
++  endfunction
++
++  // a key on one filter bit of a key, and on the other segment's bit of a
++  // stored entry
++  function automatic key_t bit_probe(int table_id, int segment, key_t key, key_t stored);
++    field_e row = emt_hash::row_field(table_id, segment);
++    field_e column = emt_hash::column_field(table_id, segment);
++    key_t probe = force_filter(random_key(), table_id, stored);
++    probe = force_field(probe, row, field_value(key, row));
++    return force_field(probe, column, field_value(key, column));
++  endfunction
++
++  // a command with lookups of the given keys in every other key slot
++  task automatic command_among(command_t c, key_t others[$], int code, int table_id, int way = -1);
++    fill_pool = others;
++    fill_valid_pct = 100;
++    fill_miss_pct = 0;
++    fill_mode = FILL_RANDOM;
++    core_cycles(4);
++    expect_command(c, code, table_id, way);
++  endtask
++
+   // STATUS keeps the last result through a core reset
+   task automatic check_status_kept(string what);
+     logic [31:0] status;
+@@ -1176,12 +1232,13 @@
      for (int i = 0; i < 4; i++) read_reg(ADDR_READBACK0 + 16'(4 * i), value);
  
      // staging not written since the register reset
@@ -195,7 +243,7 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
      write_reg(ADDR_KEY3, $urandom);
      command_aborted(OP_INSERT);
  
-@@ -1206,9 +1222,9 @@
+@@ -1206,9 +1263,9 @@
  
      // opcodes and locations that end ABORTED
      command_aborted(0);
@@ -206,7 +254,70 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
      write_reg(ADDR_LOCATION, 32'h0005_0300);
      command_aborted(OP_READ);
      write_reg(ADDR_LOCATION, 32'h0005_C000);
-@@ -2178,6 +2194,426 @@
+@@ -1447,6 +1504,9 @@
+     key_t probe_control;
+     key_t probes[$];
+     key_t shared_a, shared_b, filler;
++    key_t anchor_b, spill_a, spill_b;
++    key_t spilled[$];
++    key_t unrelated[$];
+     int used_sets[$];
+     int set = int'($urandom % SETS);
+     int sticky_row = int'($urandom % 256);
+@@ -1566,6 +1626,52 @@
+     send_keys(probes, 3);
+     drain();
+     read_stats(1, 1);
++
++    // Backup entries are written, moved and deleted while lookups of keys
++    // on other sets, rows and columns take every other key slot. Their
++    // counters must follow the command's own key, so every bit clears after.
++    do anchor_b = craft(set, set_of(shared_a, TABLE_A));
++    while (committed.free_way(anchor_b, TABLE_B) != 0);
++    expect_command(cmd_insert(anchor_b, random_action()), CODE_INSERTED, TABLE_B, 0);
++    do spill_a = craft(set, int'($urandom % SETS));
++    while (committed.free_way(spill_a, TABLE_A) != 0 || committed.key_counter(spill_a, TABLE_A, 0) != 0 ||
++           committed.key_counter(spill_a, TABLE_A, 1) != 0);
++    do spill_b = craft(set, set_of(shared_a, TABLE_A));
++    while (committed.free_way(spill_b, TABLE_B) != 0 || committed.key_counter(spill_b, TABLE_B, 0) != 0 ||
++           committed.key_counter(spill_b, TABLE_B, 1) != 0 || committed.key_counter(spill_b, TABLE_A, 0) != 0 ||
++           committed.key_counter(spill_b, TABLE_A, 1) != 0);
++    spilled = '{spill_a, spill_b, filler, anchor_b};
++    repeat (8) unrelated.push_back(unrelated_key(spilled));
++
++    // each probe finds one bit of a moving entry beside a set bit of a stored one
++    probes = '{spill_a, spill_b};
++    for (int segment = 0; segment < 2; segment++) begin
++      probes.push_back(bit_probe(TABLE_A, segment, spill_a, shared_a));
++      probes.push_back(bit_probe(TABLE_A, segment, spill_b, shared_a));
++      probes.push_back(bit_probe(TABLE_B, segment, spill_b, anchor_b));
++    end
++
++    command_among(cmd_insert(spill_a, random_action()), unrelated, CODE_INSERTED, TABLE_A, 0);
++    command_among(cmd_insert(spill_b, random_action()), unrelated, CODE_INSERTED, TABLE_B, 0);
++    command_among(cmd_delete(spill_b), unrelated, CODE_DELETED, TABLE_B, 0);
++    drain();
++    read_stats(1);
++    send_keys(probes, 2);
++    drain();
++    read_stats(1, 1);
++    command_among(cmd_insert(spill_b, random_action()), unrelated, CODE_INSERTED, TABLE_B, 0);
++    command_among(cmd_delete(filler), unrelated, CODE_DELETED, TABLE_A, 0);
++    command_among(cmd_move(spill_b), unrelated, CODE_MOVED, TABLE_A, 0);
++    command_among(cmd_delete(spill_b), unrelated, CODE_DELETED, TABLE_A, 0);
++    command_among(cmd_delete(spill_a), unrelated, CODE_DELETED, TABLE_A, 0);
++    drain();
++    read_stats(1);
++    foreach (probes[i])
++      if (committed.filter_hit(probes[i], TABLE_A) || committed.filter_hit(probes[i], TABLE_B))
++        error("bench setup: a probe hits a filter after the entries have gone");
++    send_keys(probes, 2);
++    drain();
++    read_stats(1, 1);
+   endtask
+ 
+   // lookups of one key in every cycle of a command
+@@ -2178,6 +2284,479 @@
      note($sformatf("%0d stall cycles over %0d commands", stall_cycles, measured_commands));
    endtask
  
@@ -279,6 +390,7 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
 +  task automatic test_search_tables();
 +    key_t main_keys[$];
 +    key_t others[$];
++    key_t far[$];
 +    key_t a0, a1, b0, lone, miss, false_a, false_b, false_ab;
 +    logic [31:0] status;
 +    logic [31:0] again;
@@ -328,6 +440,18 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
 +    search_in_traffic(false_b, others, CODE_NOT_FOUND);
 +    search_in_traffic(false_ab, others, CODE_NOT_FOUND);
 +    search_in_traffic(b0, others, CODE_FOUND, TABLE_B, 0);
++
++    // lookups of keys of other sets only, in every key slot after the SEARCH:
++    // a location taken from a later key slot than the SEARCH's own shows here
++    repeat (8) far.push_back(plain_key(set));
++    fill_pool = far;
++    fill_valid_pct = 100;
++    fill_miss_pct = 0;
++    fill_mode = FILL_RANDOM;
++    core_cycles(8);
++    expect_search(main_keys[11], CODE_FOUND, TABLE_MAIN, 11);
++    expect_search(a1, CODE_FOUND, TABLE_A, 1);
++    expect_search(b0, CODE_FOUND, TABLE_B, 0);
 +    drain();
 +
 +    if (reg_model.readback != readback) error("bench setup: READBACK changed in the model");
@@ -487,6 +611,7 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
 +    outcome_t outcome;
 +    int edges;
 +    int acked_edge;
++    int taken;
 +    longint ready_edge;
 +    int set = int'($urandom % SETS);
 +    int a_set = int'($urandom % SETS);
@@ -628,12 +753,51 @@ diff -ruN a/tb/emt_tb.sv b/tb/emt_tb.sv
 +    expect_search(key, CODE_FOUND, TABLE_MAIN, 0);
 +    drain();
 +    read_stats(1, 1);
++
++    // A core reset of three edges falls between two reg_clk edges, so the
++    // register side still shows READY and raises the INSERT written next.
++    // The request then waits for the initialisation, and a register reset in
++    // that wait clears the staging. The core must run the INSERT on the key
++    // copied when it was raised, or not at all.
++    key = plain_key(set);
++    stage(cmd_insert(key, random_action()));
++    reg_tick();
++    #(0.05ns);
++    core_reset_assert();
++    repeat (3) @(posedge core_clk);
++    #(core_period_ns * 0.6 * 1ns);
++    core_reset_release();
++    outcome = window_begin(cmd_insert(key, reg_model.staged_action()));
++    reg_raise(1, ADDR_COMMAND, 32'(OP_INSERT));
++    repeat (2) reg_tick();
++    #(0.4ns);
++    reg_reset_assert();
++    repeat (4) reg_tick();
++    #(1.3ns);
++    reg_reset_release();
++    reg_wait_ack(value, edges);
++    reg_lower();
++    poll_done(status);
++    check_status_fields(status, '{code: CODE_ABORTED, default: 0}, "INSERT held across reg_rst_n after a short core reset");
++    reg_model.record('{code: CODE_ABORTED, default: 0});
++    send_keys('{key, key_t'(0)}, 3);
++    drain();
++    taken = window_seen();
++    if (taken) note("INSERT raised after a short core reset ran after the initialisation");
++    else note("INSERT raised after a short core reset did not reach the core");
++    if (window_slots_seen != 2 * taken)
++      error($sformatf("key_ready was low in %0d cycles for an INSERT that took %0d key slots", window_slots_seen, 2 * taken));
++    window_end(taken, taken, 0);
++    read_stats(1, 1);
++    expect_search(key_t'(0), CODE_NOT_FOUND);
++    drain();
++    read_stats(1, 1);
 +  endtask
 +
    // watchdog
    initial begin
      #(1us);
-@@ -2214,6 +2650,17 @@
+@@ -2214,6 +2793,17 @@
        "reg_reset": test_reg_reset();
        "workload": test_workload();
        "random": test_random();
