@@ -5,7 +5,7 @@ CI_CONFIG ?= signoff/emt.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT ?= build/ci
 CI_SEARCH_CONFIG ?= signoff/emt_search.toml
-CI_SEARCH_CHECKS ?= lock,design,bench
+CI_SEARCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DB ?= $(or $(BUILD_DIR),build/emt)/place.odb
 CI_FLOW_STEPS := ci-flow ci-early ci-floorplan
 
@@ -38,7 +38,7 @@ ci-test:
 	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/summary.txt; \
 	test $$failed -eq 0
 
-# sources, bench and mutants, and the release 1.1 bench on the patched sources
+# sources, bench, coverage and mutants of both releases
 ci-function:
 	@status=0; \
 	$(SIGNOFF) run $(CI_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function || status=1; \
