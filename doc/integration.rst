@@ -47,6 +47,37 @@ Both revisions ship, the 1.14 GHz speed grade for the higher-bandwidth SKU. An i
 
 The speed grade keeps the base's outline, pins, power grid, macros, placement, clock tree and wires. ECO rounds may resize, swap threshold voltage, buffer or move standard cells, and round 1 only swaps cells to SLVT in place (33 of 52,373 cells in run freeze, round 1). The abstract, the pin order and the supply pins below therefore serve both revisions, while the netlist, the parasitics, the layout and the timing models are each revision's own.
 
+Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on their routed databases (*Eridanus-EMT interface*, Commands). Its base is made from the frozen base of release 1.0, and its speed grade from its base by the same Vt-swap round as in release 1.0. The outline, pins, power grid, macros, clock tree and flip-flops stay. Standard cells are added and removed, and only the nets whose pins changed are routed again, so the abstract and the pin order serve all four databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - release 1.1 base
+     - release 1.1 speed grade
+   * - core_clk period
+     - 909 ps
+     - 877 ps
+   * - made by
+     - ``make search-finish``, the patch of ``eco/search.patch`` on the frozen base database
+     - ``make search-eco-finish``, ECO round 1 (``eco/vt_swap.tcl``) on the release 1.1 base database
+   * - database, netlist, parasitics, layout
+     - ``build/emt/search/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+     - ``build/emt/search/eco/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+   * - hand-off views (``make views``)
+     - ``build/emt/search/views``
+     - ``build/emt/search/eco/views``
+   * - constraints
+     - as the release 1.0 base
+     - as the release 1.0 speed grade
+   * - sign-off configuration
+     - ``signoff/emt_search.toml``
+     - ``signoff/emt_eco_search.toml``
+   * - sign-off verdict
+     - VERDICT_BASE
+     - VERDICT_ECO
+
 Views
 -----
 
