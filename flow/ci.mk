@@ -7,9 +7,17 @@ CI_OUT ?= build/ci
 CI_SEARCH_CONFIG ?= signoff/emt_search.toml
 CI_SEARCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DB ?= $(or $(BUILD_DIR),build/emt)/place.odb
-CI_FLOW_STEPS := ci-flow ci-early ci-floorplan
+CI_FLOW_STEPS := ci-cases ci-flow ci-early ci-floorplan
 
 .PHONY: ci-test ci-function $(CI_FLOW_STEPS)
+
+# the project's own script tests, each a run.sh under tests/cases
+ci-cases:
+	@status=0; \
+	for test in tests/cases/*/run.sh; do \
+	  echo "-- $$test"; bash $$test || status=1; \
+	done; \
+	exit $$status
 
 # The sign-off of sources and bench runs beside the flow, and its log is printed when it ends.
 # Every step runs even after a failure, and the count is kept for .ci/run.
