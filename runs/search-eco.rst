@@ -1,0 +1,138 @@
+Release 1.1: SEARCH by functional ECO
+=====================================
+
+Release 1.1 adds SEARCH (opcode 5) to both frozen revisions of release 1.0. The command probes the staged key in one key slot, as the search step of INSERT, DELETE and MOVE does, and ends FOUND (code 10) with the entry's TABLE, WAY and SET, or NOT_FOUND with location 0 (*Eridanus-EMT interface*, Commands). Both revisions are past netlist freeze, so the change is made on their routed databases. The floorplan, macros, pins, power grid, clock tree and flip-flops stay, standard cells are added and removed, and only the nets whose pins changed are routed again. The base has no spare cells, so this is an all-layer ECO and not a metal-only one.
+
+Run search-1
+------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 5bcedd9 with an empty HOME and an empty build folder (start 12:09 UTC, base GDS at 14:24 UTC). It rebuilt the frozen base with the checksums recorded at netlist freeze:
+
+.. code-block:: text
+
+   4b8c84f9a89d428421eca5419f13a74cce4a12c83ba35eed265d04c2e71159ed  build/emt/final.v
+   94eed0ed356bee0ecf98834029c775cc747b1079b474eb7cd6a0d7ed714a44e4  build/emt/final.odb
+
+The release 1.0 pair was signed off again in the same run, ``SIGNOFF PASS emt: 27 passed`` and ``SIGNOFF PASS emt_eco: 28 passed``, with every own check and the gating report passing. The lock check was not applicable because the clone lay outside the project's folder, and the record check because ``--record`` writes the record. Setup and hold equal those of run freeze (base +20.9 ps setup at SS, hold +24.9, +13.8 and +9.3 ps at SS, TT and FF; speed grade +33.9 ps at SS). The 1.1 chain ran to the patch and its placement, and then the route of the changed nets failed (below), so neither 1.1 revision was built or signed off in this run. Its later route retries were stopped by hand, and the make ended at 15:35 UTC with exit status 2.
+
+RTL change
+----------
+
+The 1.1 RTL, model and testbench are one patch, ``eco/search.patch``, which ``make search-sources`` applies to a copy in ``build/emt/search/src``. The frozen ``rtl/``, ``model/`` and ``tb/`` stay as they are, so ``make`` still rebuilds the release 1.0 databases. The RTL part changes two decisions and adds no state or flip-flop:
+
+- the register block accepts opcode 5 when KEY0 to KEY3 have been written since the last register reset, so only opcodes 0, 6 and 7 and incomplete staging end ABORTED on the register side;
+- the update engine's decision for opcode 5, which already went through PROBE_SLOT and PROBE_WAIT to FINISH, gives FOUND with the table and way of the hit, and the set follows from them as for the other commands. Otherwise it keeps NOT_FOUND with location 0.
+
+Bench and mutants
+-----------------
+
+The 1.1 testbench is written from the interface manual's SEARCH rules and keeps twelve runs, the limit of the bench (``eco/search_tests.txt``: the second seeds of core_reset, reg_reset and random give way to ``+test=search`` and two ``+test=search_resets`` runs). The runs and what each covers are listed in the design review (findings S1 and S2) and in the specification. ``signoff run signoff/emt_search.toml --only lock,design,bench,mutants`` on the patched sources of commit fcdfcd3 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 16 of 16 items, all twelve runs BENCH PASS, 13.5 s of simulation in all (limit 40 s)
+   * - mutants, all
+     - 29 of 30 caught (96.7%, at least 85%), 18 set aside by rule and redrawn
+   * - mutants, control
+     - 20 of 20 caught (100%, at least 70%)
+   * - coverage
+     - 3 of 3 items (the trial sign-off below, same sources)
+
+The first mutant run on the 1.1 sources (commit 6efda7e) left three survivors, and two of them now have better tests:
+
+- Mutant 92 reloads the filter-B column of the counter work in every cycle, so a later key slot's column replaces the probed key's. Run ``filters`` now writes, moves and deletes backup entries while lookups of unrelated keys take every other key slot, then probes each of their filter bits beside a set bit, and fails on it.
+- Mutant 108 lets the request word's key follow the staging registers while a command waits for the core. Run ``search_resets`` now raises an INSERT right after a three-edge core reset that the register side does not see, clears the staging by reg_rst_n while the command waits for the initialisation, and checks that the all-zero key is never stored. It fails on the mutant in both of its runs. The release 1.0 records gave this mutant as unreachable from the ports, which holds only without a core reset.
+- Mutant 17 (the counter SRAM's write enable stuck at 1) survives with the reason of release 1.0. Every counter read is followed two cycles later by a write of the whole word to the same address, so a stray write in the read cycle is always overwritten, and a core reset in between is followed by the initialisation walk.
+
+Functional patch
+----------------
+
+``make search-patch`` synthesizes the patched RTL with the base's synthesis settings and runs ``scripts/search_patch.py`` on the frozen base netlist and the new synthesis. On the frozen base rebuilt in run search-1:
+
+.. code-block:: text
+
+   endpoints compared: 12373
+   endpoints whose cones differ in structure: 3884
+   endpoints changed in function: 216
+   substitutions (frozen net driven by a net of the new synthesis): 19 of 305 tried
+   endpoints rebuilt whole: 0
+   pins moved: 21
+   endpoints proved against the new synthesis after the patch: 3895
+   cells added: 142
+   cells removed: 111
+   nets whose pins change: 402
+
+The 216 changed endpoints are in the update engine's decision registers and in the register block (reg_ack, reg_rdata, status). The tool was first written with substitutions chosen by simulation alone, and its closing proof failed on the reg_ack and reg_rdata endpoints, so each substitution is now proved by ABC before it is kept. A self-check of the release 1.0 synthesis against its own database found 0 of 12,373 endpoints changed.
+
+``make search-place`` applies the patch to the frozen routed database (``flow/search_eco.tcl``). The 142 new cells are legalized next to their loads with every other cell locked (total displacement 845 um, at most 18.5 um), 174 of 117,514 fill cells under them are dropped, and 291 nets lose their wires for routing. The [frozen] except list of both 1.1 configurations holds the 111 removed gates and is written by ``scripts/search_except.py`` from the patch report.
+
+Route of the changed nets
+-------------------------
+
+``make search-route`` (``flow/search_route.tcl``) routes only the 291 listed nets and holds every other net's wires. The router moves neighbours and clock trunks when it routes in place, and neither FIXED wires nor dont_touch stop it, so the listed nets are routed in a scratch session read from a DEF in which every other net is special, with each of its shapes as a special wire. Their wires are then spliced into the patched database, the router's own check runs over the die, and ``scripts/compare_wires.py`` compares every net's wiring with the input. The comparison script fails on a copy of a DEF with one wire moved by one track (``tests/cases/compare_wires``).
+
+In run search-1 the stage failed. The scratch route went from 9 violations after its first iteration to 4 and then 8, and stayed there through iteration 24 (1,596 s at eight threads):
+
+.. code-block:: text
+
+   round 1: 291 nets routed, 0 obstructions, 8 router violations, 332 markers, 58 on listed nets
+   listed nets left without wires: 0
+   held nets whose wires differ from the input: 0
+   router check over the die: 332 markers, 58 of them on listed nets
+     Metal Spacing on M2 at 91679 175806 91687 175824: net:_27241_ net:search_net8
+     Corner Spacing on M3 at 102474 128045 102492 128047: net:net8960 net:search_net37
+   result: FAILED, written to build/emt/search/routed_failed.odb
+
+Every router violation sits on the pins of a new cell placed under dense held M2 wiring: shorts between two pins of search_cell2 (reg_wdata[2] and search_net4) and of search_cell6 (_27536_ and search_net8), a short of _28515_ at search_cell137 to the held net _26291_, and an end-of-line spacing of search_net8 at search_cell5 to the held net _27241_. The legalizer places new cells with no regard to the wires above them, so their pins can have no free M2 track. Most of the 58 markers on listed nets are corner spacing on M2 and M3 to a held wire, which the scratch router does not keep from special wires. The frozen base itself carries 275 markers of the router's check on no listed net (run freeze). The held nets kept their wires exactly, so the hold itself works.
+
+Trial sign-off of the failed route
+----------------------------------
+
+To find what else stands between the 1.1 base and sign-off, ``flow/finish.tcl`` was run by hand on the failed route's database (``routed_failed.odb`` of run search-1, the layout picture aside), and ``signoff run signoff/emt_search.toml`` judged it with the frozen base of run search-1 as its start. This is a trial of a database that the flow rejects, not a sign-off. The checks that failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - check
+     - the command's line
+   * - frozen
+     - ``174 frozen.except names that match no change: FILLER_457_2353, ...``. The check does not count fill, so the except list now holds only the 111 removed gates (commit d8113cf).
+   * - lvs
+     - ``3 shorts: reg_wdata[2] to search_net4, _27536_ to search_net8, _26291_ to _28515_``, the router's shorts above.
+   * - routing
+     - ``rules/Corner_Spacing/M2: 11``, ``rules/Corner_Spacing/M3: 33``, the three shorts and the end-of-line and spacing miss of search_net8, all on listed nets.
+   * - electrical
+     - ``slew/func/SS: 25 pins over; worst search_cell9/B 0.4126 ns (at most 0.32)``, the same in shift, and ``port_buffers: 2 ports meet logic with no buffer or pad between: reg_wdata[1], reg_wdata[2]``: search_cell2 was connected to the port nets, where the frozen design feeds its logic from input buffers.
+   * - slack
+     - ``setup/func/SS: -0.67644 ns, u_select.main_hit_e4$_DFF_P_/QN to u_update.done_set[3]$_DFFE_PP_/D; 22 of 21704 endpoints miss`` and ``setup/func/TT: -0.2144 ns``, 9 endpoints. Hold passed at SS, TT and FF in both modes, and setup in shift.
+
+Equivalence passed (``equiv``, 6 of 6 items: the patched netlist against the patched RTL's synthesis, with scan_en and test_mode at 0), and so did rtl, structure, crossings, placement, grid, power, IR drop, clocks, constraints, coverage and the bench on the RTL.
+
+The setup miss is the patch's own logic. From the frozen net _65095_ the path runs through thirteen new cells in series (search_cell9, 27, 44, 49, 50, 51, 57, 88, 89, 90, 92) to the done_set registers, all of them the x1 cells of the new synthesis, which no repair has sized. Two repair trials on the placed patch, with placement parasitics at SS and every unlisted net held, measured how far sizing reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - WNS at SS, func
+     - TNS
+     - changes
+   * - the placed patch
+     - -687 ps
+     - -10,035 ps
+     -
+   * - new cells sized only
+     - -494 ps
+     - -8,040 ps
+     - 32 new cells resized
+   * - cells sized and new nets buffered, frozen cells included
+     - -136 ps
+     - -1,123 ps
+     - 79 cells resized, 24 buffers
+
+Sizing cannot close the path, so the patch itself must be shallower. The substitutions copy whole cones of the new synthesis from the lowest frozen nets that set each changed endpoint right, and the new synthesis restructured the update engine's decision logic. Opcode 5 never reached the update engine in release 1.0, so its changed endpoints are expected to differ only while the engine's opcode register holds 5 (not yet proved). A patch keyed to that condition, which selects between the frozen endpoint logic and the cofactor of the new logic for opcode 5, would keep every other command on the frozen paths and add one or two levels in front of the registers.

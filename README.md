@@ -2,11 +2,33 @@
 
 Eridanus-EMT (`emt`) is the exact-match flow table of the switch's ingress pipeline. It looks up a 104-bit flow key with an 8-bit tag in every cycle, in a main table of 3,072 entries (256 sets of 12 ways in six 256x256 SRAMs) and two backup tables of 512 and 256 entries, each guarded by a Bloom filter in flops whose counters sit in a 256x64 SRAM. The result (hit, table, action index, tag) leaves five cycles after the key. An update engine behind an asynchronous four-phase register port inserts, deletes, moves and reads entries in the key slots it borrows. The block is written in SystemVerilog and hardened flat in ASAP7 at 1.10 GHz with full scan and clock gating, by the project's own Tcl flow. A 1.14 GHz speed grade is made from the routed base by timing ECO.
 
+Release 1.1 adds the SEARCH command (opcode 5), which finds where a key is stored without changing the table (*Eridanus-EMT interface*, Commands). Both release 1.0 revisions are past netlist freeze, so SEARCH is added as a functional ECO on their routed databases, with the RTL, model and testbench change as one patch (`eco/search.patch`) that make applies to a copy.
+
 ![routed layout, run freeze](runs/freeze.png)
+
+## Release 1.1: not signed off
+
+Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a clean clone of commit 5bcedd9, eight threads, record in [runs/search-eco.rst](runs/search-eco.rst)) and from checks on the sources of commit fcdfcd3 and later, each named below.
+
+| item | state |
+|---|---|
+| interface manual, specification, design review (S1, S2) | written for release 1.1 |
+| RTL change | in `eco/search.patch`: the register block accepts opcode 5 with complete key staging, and the update engine decides FOUND or NOT_FOUND; no new state or flip-flop |
+| bench on the patched RTL | 12 runs, 16 of 16 items pass, 13.5 s of simulation (commit fcdfcd3) |
+| mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason (commit fcdfcd3) |
+| frozen base rebuilt | run search-1: final.v and final.odb have the netlist-freeze checksums, and the 1.0 pair signed off again (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in that clone) |
+| functional patch | 216 endpoints changed, 19 proved substitutions, 142 cells added, 111 removed, the patched netlist proved equal to the new synthesis on 3,895 endpoints |
+| route of the changed nets only | **fails**: 8 router violations at new cells' pins and 58 die-check markers on listed nets; every held net kept its wires (run search-1) |
+| timing of the patch | **fails**: -676 ps setup at SS in a trial sign-off of the failed route, from a chain of thirteen unsized new cells; hold passes |
+| 1.1 speed grade, views, `make signoff` of four revisions, v1.1 | not reached |
+
+Release 1.0 below is unchanged: its RTL, flow and databases are rebuilt by `make` exactly as at netlist freeze.
+
+## Release 1.0
 
 Both revisions are signed off. Run freeze, one uninterrupted `make signoff` from an empty folder in a clean clone of commit e320bec, built the base, made the speed grade from it by ECO round 1, and ended with SIGNOFF PASS for each: `SIGNOFF PASS emt: 28 passed` (the 1.10 GHz base) and `SIGNOFF PASS emt_eco: 29 passed` (the 1.14 GHz speed grade). Every own check of both revisions passed. The clock tree's insertion delay is the one target still open (signoff/pending). Commits after e320bec add records and documents only; the flow, constraints, configurations and RTL are those of the run. `make views` wrote the hand-off views of both revisions in the same clone after the run.
 
-## Netlist freeze
+### Netlist freeze
 
 The base is frozen at commit e320bec, whose flow made both revisions in run freeze. From this commit on, the floorplan, macros, pins, power grid, clock tree and flip-flops of the base are fixed, and the speed grade may only resize, swap Vt, buffer or move standard cells of it, by rounds in eco/ that make runs on the base's routed database. The speed grade starts from these files of run freeze, which `make finish` rebuilds from the committed files:
 
@@ -17,7 +39,7 @@ The base is frozen at commit e320bec, whose flow made both revisions in run free
 
 The flow runs the same at a pinned thread count: runs fourth-pass and freeze (both at eight threads) gave the same synthesis, placement and tree, and differ only where commit e320bec reroutes nets after the detailed route. A rebuild at another thread count gives another database.
 
-## Targets and results
+### Targets and results
 
 Figures come from run freeze (commit e320bec, eight threads), described in [runs/freeze.rst](runs/freeze.rst), with the older runs in [runs/index.rst](runs/index.rst) and the speed grade's rounds in [runs/speed-grade.rst](runs/speed-grade.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. A clean clone of commit e737081 ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 15 minutes (e320bec before it: the same in 17).
 
@@ -61,6 +83,8 @@ Closed:
 
 Open:
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; signoff/pending, clock_insertion);
+- release 1.1: the route of the changed nets with every other wire held (8 router violations at new cells' pins, 58 markers of the router's check on listed nets, mostly corner spacing to held wires), the patch's setup miss (-676 ps at SS, from thirteen unsized new cells in series, and -136 ps after a repair trial that sized and buffered), the 25 slew misses on new cells' pins, and the two input ports (reg_wdata[1], reg_wdata[2]) that the patch connects to a new cell without their buffers (runs/search-eco.rst);
+- release 1.1: the speed grade, the sign-off of both 1.1 revisions with every own check, their views, one uninterrupted `make signoff` of all four revisions from an empty folder, `signoff run --release` on the 1.1 configurations and the tag v1.1.
 
 Known weaknesses:
 - The eco stage's incremental route does not route clean. On second-pass-eco's routed database (11 changed cells, eight threads, a trial run after third-pass) the router first stopped with DRT-1231 on a pin of a net that the ECO had not touched (net10558); the retry, with that net stripped too, rerouted 24 nets, the others keeping their wires going in, but ended with 243 violations, all between a rerouted net and another (the wires of the other nets were not compared before and after) (SS setup -1.3 ps, FF hold +5.1 ps). The stage now falls back to routing every signal net from its guides whenever a violation is left, as it did in second-pass-eco (0 violations in 34 minutes). That fallback has not run since it was added, because the stage had nothing to repair in runs third-pass, fourth-pass and freeze.
@@ -69,7 +93,7 @@ Known weaknesses:
 - The router left a signal wire too close to VDD without counting it (run fourth-pass). The reroute of commit e320bec mended it, but leaves two pairs of signal nets with VSS on M4 that the router's own check reports over the die and the sign-off command does not; their new wires took the same place twice, and the two reroutes cost about 50 minutes of the detailed-route stage. The stage routes those nets a second time although the same set came back, and it strips wires with its own loop where flow/eco.tcl has a procedure for it. Stopping when the set repeats would save about 25 minutes; both are left as they are, since changing the detailed-route stage after netlist freeze would change the frozen database.
 - The router's own check (drt::check_drc) reports markers on the final database (275 in freeze, 230 in third-pass, 280 in second-pass-eco) that neither the routing check nor the DRC deck reports. In second-pass-eco all lay on the check's own tile lines and moved with the tiles (runs/router-markers.rst), so they are taken as artefacts; the whole die was not checked at a moved tiling.
 - The DRC deck ran on 115 of the die's 572 windows, as the sign-off command chooses them.
-- Two mutants survive with no test that could show them from the ports: the counter SRAM's write enable stuck at 1 (every counter read is followed by a write of the same word), and the register block reloading the command key in every cycle, which shows only if staging changes between raising the request and the core's copy, and one four-phase master cannot cause that.
+- Two mutants survive the release 1.0 bench: the counter SRAM's write enable stuck at 1 (every counter read is followed by a write of the same word), and the register block reloading the command key in every cycle. The release 1.0 records gave the second as unreachable from the ports, which holds only without a core reset: the release 1.1 bench catches it by raising a command right after a short core reset that the register side does not see and clearing the staging while the command waits (runs/search-eco.rst). The release 1.0 bench is frozen with its RTL and keeps the survivor.
 - Verilator stops with an internal error when the testbench is built with `--trace`; the idle-power check therefore records the stimulus and replays it on the netlist.
 - The SRAMs have a typical view only, so paths through them are estimates, as the sign-off notes. At the tree stage of third-pass the macros were clocked 25 to 58 ps ahead of their registers against the 50 ps aimed at (hold was met).
 - The speed grade's sign-off configuration repeats most of signoff/emt.toml, since included files cannot override one another.
@@ -80,7 +104,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci-test
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its own checks (constraints read cleanly, no unconstrained endpoint, legal macros, connected supplies), the early sign-off on the placed database, and the floorplan check.
+It runs the script tests under tests/cases, the sign-off's lock, design, bench, coverage and mutant checks on the release 1.0 sources and again on the patched release 1.1 sources, the flow through global placement with its own checks (constraints read cleanly, no unconstrained endpoint, legal macros, connected supplies), the early sign-off on the placed database, and the floorplan check.
 
 The whole sign-off of both revisions, from a clean checkout (in run freeze at eight threads with seven sign-off jobs: 2 hours 32 minutes to the base's GDS, of which 1 hour 47 minutes detailed route with its reroutes, and 3 hours 41 minutes for the whole make, exit status 0):
 
@@ -88,7 +112,9 @@ The whole sign-off of both revisions, from a clean checkout (in run freeze at ei
 
 It builds every stage of the base, then runs `signoff run signoff/emt.toml` in both modes at every corner with the project's own checks (`check-floorplan`, `check-xreset`, `check-shift`, `check-slvt`, `check-idle`) and the gating report of every root gate. Beside it, the speed grade is made from the base (`eco-rounds`, `eco-finish`) and signed off with `signoff/emt_eco.toml` and its own checks (`signoff-eco-only`). A failing own check must have its line in signoff/pending. `SIGNOFF_FLAGS=--record` makes the command write runs/signoff.csv in place of comparing with it. `make signoff-only` and `make signoff-eco-only` do the same on what is built. Other targets: `make synth`, `floorplan`, `grid`, `scan`, `gplace`, `place` (the default), `cts`, `groute`, `droute`, `eco`, `finish`, and each own check alone. A stage reruns only when the content of its inputs changes. `THREADS` sets the OpenROAD thread count (8 by default), `SIGNOFF_JOBS` the sign-off command's jobs (4 by default), and `BUILD_DIR` the build folder (`build/emt`).
 
-`make views` writes the hand-off views of both revisions (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) to `build/emt/views` and `build/emt/eco/views`; `base-views` and `eco-views` write one each. `scripts/eco_estimate.tcl` times a routed database under the speed grade's constraints and groups its failing endpoints.
+Release 1.1 has its own stages on the frozen databases: `search-sources` (the patched copy of rtl/, model/ and tb/ and its design description), `search-synth`, `search-patch` (`scripts/search_patch.py`), `search-place` (`flow/search_eco.tcl`), `search-route` (`flow/search_route.tcl`), `search-finish` and `search-wires` (`scripts/compare_wires.py` against the frozen base) for the 1.1 base, then `search-eco-rounds`, `search-eco-finish` and `search-eco-wires` for the 1.1 speed grade, which is made from the 1.1 base by the same Vt-swap round as in release 1.0 so that the round sees the patched logic's timing at 877 ps. `make signoff` runs all four revisions: each 1.1 sign-off (`signoff-search-only` with `signoff/emt_search.toml`, `signoff-eco-search-only` with `signoff/emt_eco_search.toml`) starts when its 1.0 counterpart has ended, with the same own checks on the 1.1 databases. `scripts/search_except.py` writes the [frozen] except list of both 1.1 configurations from the patch report.
+
+`make views` writes the hand-off views of both revisions (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) to `build/emt/views` and `build/emt/eco/views`, and those of the 1.1 pair to `build/emt/search/views` and `build/emt/search/eco/views`; `base-views`, `eco-views` and `search-views` write one release each. `scripts/eco_estimate.tcl` times a routed database under the speed grade's constraints and groups its failing endpoints.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the OpenROAD flow's ASAP7 platform in `$FLOW_HOME/platforms/asap7`, all as installed on the build machine.
 
@@ -100,8 +126,8 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read
 | tb/, model/ | the testbench and its reference model |
 | doc/ | specification, interface manual, design review |
 | flow/ | one Tcl file per stage, the constraints by mode and revision, make fragments |
-| eco/ | the speed grade's ECO rounds |
+| eco/ | the speed grade's ECO rounds, and the release 1.1 patch of RTL, model and testbench with its bench list |
 | scripts/ | the project's own checks and the hash mask generator |
-| tests/ | models and benches of the own checks |
-| signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
+| tests/ | models and benches of the own checks, and script tests under tests/cases |
+| signoff/ | the sign-off configurations of the four revisions, the locked limits and the pending list |
 | runs/ | the runs table, run records and the layout picture |
