@@ -72,7 +72,131 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# pin access under held wires
+# The ECO route keeps every other net's wires, so a new cell's M1 pin can
+# only be reached through the M2 tracks that those wires leave free over
+# it. The router's violations came at pins with one free track or none.
+# Such a cell gets a blockage over its spot, a micron wider each side, and
+# the new cells are legalized again. The blockages go before the write.
+set tech [[ord::get_db] getTech]
+set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
+set track_ys [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
+set patch_net_names [dict create {*}[concat {*}[lmap name $patch_nets { list $name 1 }]]]
+
+proc tracks_between {low high} {
+    set first [lsearch -sorted -integer -bisect $::track_ys $low]
+    set found {}
+    foreach y [lrange $::track_ys [expr {max($first, 0)}] end] {
+        if {$y > $high} break
+        if {$y >= $low} { lappend found $y }
+    }
+    return $found
+}
+
+# held M2 shapes by track and micron bin
+proc add_held {x1 y1 x2 y2} {
+    foreach y [tracks_between [expr {$y1 - 8}] [expr {$y2 + 8}]] {
+        for {set bin [expr {$x1 / 1000}]} {$bin <= $x2 / 1000} {incr bin} { lappend ::held_m2($y,$bin) [list $x1 $x2] }
+    }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $patch_net_names [$net getName]]} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $m2} continue
+                    add_held [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                }
+            } elseif {[$shape getTechLayer] eq $m2} {
+                add_held [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+}
+
+# fewest free M2 tracks over any signal pin of a cell
+# A track counts as free where no held M2 shape comes within 45 nm of the
+# pin's centre line, room for a V1 landing and its line-end spacing.
+proc pin_access {inst} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] origin_x origin_y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set fewest 1000
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set free 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $::m1} continue
+                set x1 [$box xMin]
+                set y1 [$box yMin]
+                set x2 [$box xMax]
+                set y2 [$box yMax]
+                if {$orient in {MX R180}} { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+                if {$orient in {MY R180}} { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+                set x [expr {$origin_x + ($x1 + $x2) / 2}]
+                foreach y [tracks_between [expr {$origin_y + $y1 + 9}] [expr {$origin_y + $y2 - 9}]] {
+                    set clear 1
+                    for {set bin [expr {($x - 45) / 1000}]} {$bin <= ($x + 45) / 1000 && $clear} {incr bin} {
+                        if {![info exists ::held_m2($y,$bin)]} continue
+                        foreach span $::held_m2($y,$bin) {
+                            lassign $span low high
+                            if {$low < $x + 45 && $high > $x - 45} {
+                                set clear 0
+                                break
+                            }
+                        }
+                    }
+                    incr free $clear
+                }
+            }
+        }
+        set fewest [expr {min($fewest, $free)}]
+    }
+    return $fewest
+}
+
+set first_places {}
+foreach inst $new_cells { dict set first_places [$inst getName] [$inst getLocation] }
+set min_tracks [setting SEARCH_ACCESS_TRACKS 2]
+set access_passes [setting SEARCH_ACCESS_PASSES 6]
+set blockages {}
+set access_lines {}
+for {set pass 1} {1} {incr pass} {
+    set poor {}
+    foreach inst $new_cells {
+        set tracks [pin_access $inst]
+        if {$tracks < $min_tracks} { lappend poor [list $inst $tracks] }
+    }
+    lappend access_lines "pass $pass: [llength $poor] new cells with a pin of fewer than $min_tracks free M2 tracks"
+    puts "search: [lindex $access_lines end]"
+    if {![llength $poor] || $pass > $access_passes} break
+    foreach record $poor {
+        set box [[lindex $record 0] getBBox]
+        lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - 1000}] [$box yMin] [expr {[$box xMax] + 1000}] [$box yMax]]
+    }
+    detailed_placement
+}
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $locked { $inst setPlacementStatus PLACED }
+set moved {}
+foreach inst $new_cells {
+    if {[$inst getLocation] ne [dict get $first_places [$inst getName]]} { lappend moved $inst }
+}
 
 # fill back where no new cell stands
 set covered {}
@@ -133,6 +257,12 @@ puts $channel "cells added: [llength $patch_cells]"
 puts $channel "cells removed: [llength $patch_removed]"
 puts $channel "fill cells dropped under new cells: [llength $fill_dropped] of [llength $fill]"
 puts $channel "nets to route: [llength $route_nets]"
+puts $channel [join $access_lines "\n"]
+puts $channel "new cells moved for pin access: [llength $moved]"
+foreach inst $moved {
+    lassign [dict get $first_places [$inst getName]] x y
+    puts $channel [format "  %s from (%.3f, %.3f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 foreach inst $new_cells {
     lassign [$inst getLocation] x y
     puts $channel [format "  %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
