@@ -77,6 +77,7 @@ proc hold_net {net} {
                 lassign [$shape getViaXY] x y
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
+                if {![in_window $x $y $x $y]} continue
                 odb::dbSBox_create $swire $via $x $y NONE
             } else {
                 set layer [$shape getTechLayer]
@@ -84,6 +85,7 @@ proc hold_net {net} {
                 set y1 [$shape yMin]
                 set x2 [$shape xMax]
                 set y2 [$shape yMax]
+                if {![in_window $x1 $y1 $x2 $y2]} continue
                 if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
                     odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 NONE
                     odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 NONE
@@ -106,6 +108,7 @@ proc hold_net {net} {
             lassign [$decoder getPoint] x y
         } elseif {$opcode == 8} {
             lassign [rect_deltas $wire [$decoder getJunctionId]] x1 y1 x2 y2
+            if {![in_window [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]} continue
             odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
             incr count
         }
@@ -170,6 +173,50 @@ if {$route_step eq "hold"} {
         lassign $blockage layer x1 y1 x2 y2
         odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
     }
+
+    # scratch window
+    # Pin access over the whole die took most of the scratch route, so the
+    # scratch DEF keeps only the cells and held shapes near the round's nets:
+    # their pins' boxes, bloated by ROUTE_WINDOW_MARGIN, on a grid of bins.
+    # A wire routed outside would meet no held shape there, and the check
+    # over the die would find it.
+    set dbu [$block getDefUnits]
+    set margin [expr {round([setting ROUTE_WINDOW_MARGIN 6.0] * $dbu)}]
+    set ::bin [expr {2 * $dbu}]
+    foreach name [dict keys $listed] {
+        set boxes {}
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+        foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+        if {![llength $boxes]} continue
+        set x1 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set y1 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set x2 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+        set y2 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+        for {set i [expr {($x1 - $margin) / $::bin}]} {$i <= ($x2 + $margin) / $::bin} {incr i} {
+            for {set j [expr {($y1 - $margin) / $::bin}]} {$j <= ($y2 + $margin) / $::bin} {incr j} {
+                set ::window($i,$j) 1
+            }
+        }
+    }
+    proc in_window {x1 y1 x2 y2} {
+        for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+            for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+                if {[info exists ::window($i,$j)]} { return 1 }
+            }
+        }
+        return 0
+    }
+    set dropped 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {![in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            odb::dbInst_destroy $inst
+            incr dropped
+        }
+    }
+    puts "$route_name: [array size ::window] bins of [expr {$::bin / $dbu}] um in the window, $dropped cells outside dropped"
+
     set held 0
     set shapes 0
     foreach net [$block getNets] {
@@ -180,7 +227,7 @@ if {$route_step eq "hold"} {
             incr held
         }
     }
-    puts "$route_name: $held nets held as special nets with $shapes shapes"
+    puts "$route_name: $held nets held as special nets with $shapes shapes in the window"
     write_def $scratch_def
     exit
 }
