@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # in a scratch session read from a DEF in which every other net is special,
 # and their wires are encoded into the input database, which keeps every
 # other object as it was. A listed net's old wires are destroyed first.
-# This session starts the other two itself (ROUTE_STEP hold and scratch).
+# This session starts the others itself (ROUTE_STEP hold, scratch and check).
 set route_name [setting ROUTE_NAME search_route]
 set route_input [file normalize [setting ROUTE_INPUT $build_dir/eco_patched.odb]]
 set route_nets_file [file normalize [setting ROUTE_NETS $build_dir/eco_nets.txt]]
@@ -19,6 +19,7 @@ set wires_file $work_dir/wires.txt
 set scratch_status $work_dir/scratch_status.txt
 set round_db $work_dir/round.odb
 set round_nets_file $work_dir/round_nets.txt
+set check_db $work_dir/check.odb
 set round_blockages [setting ROUTE_ROUND_BLOCKAGES {}]
 set route_script [file normalize [info script]]
 
@@ -232,6 +233,13 @@ if {$route_step eq "hold"} {
     exit
 }
 
+if {$route_step eq "check"} {
+    read_db $check_db
+    set_thread_count $threads
+    drt::check_drc -output_file $::env(ROUTE_CHECK_REPORT)
+    exit
+}
+
 if {$route_step eq "scratch"} {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -250,7 +258,7 @@ if {$route_step eq "scratch"} {
     # a held wire, which later iterations cannot mend, so they are capped.
     set status [catch {
         tee -variable route_log [list detailed_route -output_drc $report_dir/${route_name}_route_drc.rpt \
-            -droute_end_iter [setting ROUTE_END_ITER 24] -verbose 1]
+            -droute_end_iter [setting ROUTE_END_ITER 10] -verbose 1]
     } message]
     set channel [open $scratch_status w]
     if {$status} {
@@ -320,10 +328,16 @@ write_def $input_def
 
 # the router's check over the die, as {type sources layer box} for each
 # marker that names a listed net
+# The check runs in a session of its own on the spliced database, because
+# a second drt::check_drc in one session reads the wires of the first.
 # Markers that name no listed net were in the input already (the check's
 # tiles leave some on the frozen database) and are only counted.
-proc check_die {file} {
-    drt::check_drc -output_file $file
+proc check_die {file round} {
+    write_db $::check_db
+    set ::env(ROUTE_CHECK_REPORT) $file
+    set status [run_session check $::work_dir/check_$round.log]
+    unset ::env(ROUTE_CHECK_REPORT)
+    if {$status} { error "$::route_name: the check session failed, see $::work_dir/check_$round.log" }
     set channel [open $file]
     set text [read $channel]
     close $channel
@@ -444,7 +458,7 @@ for {set round 1} {1} {incr round} {
     close $channel
 
     set check_start [clock seconds]
-    lassign [check_die $report_dir/${route_name}_drc.rpt] markers new_markers
+    lassign [check_die $report_dir/${route_name}_drc.rpt $round] markers new_markers
     dict set times check_$round [expr {[clock seconds] - $check_start}]
     lappend round_lines [format "round %d: %d nets routed, %d obstructions, %d router violations, %d markers, %d on listed nets" \
         $round [llength $round_nets] [llength $blockages] $router_violations $markers [llength $new_markers]]
@@ -506,7 +520,7 @@ if {$failed} {
 } else {
     write_db $route_output
 }
-file delete $round_db
+file delete $round_db $check_db
 dict set times total [expr {[clock seconds] - $start}]
 
 set channel [open $report_dir/$route_name.txt w]
