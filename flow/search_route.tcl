@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # in a scratch session read from a DEF in which every other net is special,
 # and their wires are encoded into the input database, which keeps every
 # other object as it was. A listed net's old wires are destroyed first.
-# This session starts the other two itself (ROUTE_STEP hold and scratch).
+# This session starts the others itself (ROUTE_STEP hold, scratch and check).
 set route_name [setting ROUTE_NAME search_route]
 set route_input [file normalize [setting ROUTE_INPUT $build_dir/eco_patched.odb]]
 set route_nets_file [file normalize [setting ROUTE_NETS $build_dir/eco_nets.txt]]
@@ -19,6 +19,7 @@ set wires_file $work_dir/wires.txt
 set scratch_status $work_dir/scratch_status.txt
 set round_db $work_dir/round.odb
 set round_nets_file $work_dir/round_nets.txt
+set check_db $work_dir/check.odb
 set round_blockages [setting ROUTE_ROUND_BLOCKAGES {}]
 set route_script [file normalize [info script]]
 
@@ -77,6 +78,7 @@ proc hold_net {net} {
                 lassign [$shape getViaXY] x y
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
+                if {![in_window $x $y $x $y]} continue
                 odb::dbSBox_create $swire $via $x $y NONE
             } else {
                 set layer [$shape getTechLayer]
@@ -84,6 +86,7 @@ proc hold_net {net} {
                 set y1 [$shape yMin]
                 set x2 [$shape xMax]
                 set y2 [$shape yMax]
+                if {![in_window $x1 $y1 $x2 $y2]} continue
                 if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
                     odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 NONE
                     odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 NONE
@@ -106,6 +109,7 @@ proc hold_net {net} {
             lassign [$decoder getPoint] x y
         } elseif {$opcode == 8} {
             lassign [rect_deltas $wire [$decoder getJunctionId]] x1 y1 x2 y2
+            if {![in_window [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]} continue
             odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
             incr count
         }
@@ -170,6 +174,50 @@ if {$route_step eq "hold"} {
         lassign $blockage layer x1 y1 x2 y2
         odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
     }
+
+    # scratch window
+    # Pin access over the whole die took most of the scratch route, so the
+    # scratch DEF keeps only the cells and held shapes near the round's nets:
+    # their pins' boxes, bloated by ROUTE_WINDOW_MARGIN, on a grid of bins.
+    # A wire routed outside would meet no held shape there, and the check
+    # over the die would find it.
+    set dbu [$block getDefUnits]
+    set margin [expr {round([setting ROUTE_WINDOW_MARGIN 6.0] * $dbu)}]
+    set ::bin [expr {2 * $dbu}]
+    foreach name [dict keys $listed] {
+        set boxes {}
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+        foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+        if {![llength $boxes]} continue
+        set x1 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set y1 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set x2 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+        set y2 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+        for {set i [expr {($x1 - $margin) / $::bin}]} {$i <= ($x2 + $margin) / $::bin} {incr i} {
+            for {set j [expr {($y1 - $margin) / $::bin}]} {$j <= ($y2 + $margin) / $::bin} {incr j} {
+                set ::window($i,$j) 1
+            }
+        }
+    }
+    proc in_window {x1 y1 x2 y2} {
+        for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+            for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+                if {[info exists ::window($i,$j)]} { return 1 }
+            }
+        }
+        return 0
+    }
+    set dropped 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {![in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            odb::dbInst_destroy $inst
+            incr dropped
+        }
+    }
+    puts "$route_name: [array size ::window] bins of [expr {$::bin / $dbu}] um in the window, $dropped cells outside dropped"
+
     set held 0
     set shapes 0
     foreach net [$block getNets] {
@@ -180,8 +228,15 @@ if {$route_step eq "hold"} {
             incr held
         }
     }
-    puts "$route_name: $held nets held as special nets with $shapes shapes"
+    puts "$route_name: $held nets held as special nets with $shapes shapes in the window"
     write_def $scratch_def
+    exit
+}
+
+if {$route_step eq "check"} {
+    read_db $check_db
+    set_thread_count $threads
+    drt::check_drc -output_file $::env(ROUTE_CHECK_REPORT)
     exit
 }
 
@@ -203,7 +258,7 @@ if {$route_step eq "scratch"} {
     # a held wire, which later iterations cannot mend, so they are capped.
     set status [catch {
         tee -variable route_log [list detailed_route -output_drc $report_dir/${route_name}_route_drc.rpt \
-            -droute_end_iter [setting ROUTE_END_ITER 24] -verbose 1]
+            -droute_end_iter [setting ROUTE_END_ITER 10] -verbose 1]
     } message]
     set channel [open $scratch_status w]
     if {$status} {
@@ -273,10 +328,16 @@ write_def $input_def
 
 # the router's check over the die, as {type sources layer box} for each
 # marker that names a listed net
+# The check runs in a session of its own on the spliced database, because
+# a second drt::check_drc in one session reads the wires of the first.
 # Markers that name no listed net were in the input already (the check's
 # tiles leave some on the frozen database) and are only counted.
-proc check_die {file} {
-    drt::check_drc -output_file $file
+proc check_die {file round} {
+    write_db $::check_db
+    set ::env(ROUTE_CHECK_REPORT) $file
+    set status [run_session check $::work_dir/check_$round.log]
+    unset ::env(ROUTE_CHECK_REPORT)
+    if {$status} { error "$::route_name: the check session failed, see $::work_dir/check_$round.log" }
     set channel [open $file]
     set text [read $channel]
     close $channel
@@ -397,7 +458,7 @@ for {set round 1} {1} {incr round} {
     close $channel
 
     set check_start [clock seconds]
-    lassign [check_die $report_dir/${route_name}_drc.rpt] markers new_markers
+    lassign [check_die $report_dir/${route_name}_drc.rpt $round] markers new_markers
     dict set times check_$round [expr {[clock seconds] - $check_start}]
     lappend round_lines [format "round %d: %d nets routed, %d obstructions, %d router violations, %d markers, %d on listed nets" \
         $round [llength $round_nets] [llength $blockages] $router_violations $markers [llength $new_markers]]
@@ -459,7 +520,7 @@ if {$failed} {
 } else {
     write_db $route_output
 }
-file delete $round_db
+file delete $round_db $check_db
 dict set times total [expr {[clock seconds] - $start}]
 
 set channel [open $report_dir/$route_name.txt w]
