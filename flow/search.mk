@@ -30,8 +30,11 @@ search-synth: search-sources
 	$(call run_stage,search_synth,env DESIGN_JSON=$(SEARCH_DIR)/design.json BUILD_DIR=$(SEARCH_DIR) $(YOSYS) -c flow/synth.tcl,$(SEARCH_DIR)/design.json $(SEARCH_RTL) $(SETUP) flow/synth.tcl,$(SEARCH_DIR)/synth.v)
 
 # the changed cones, from the frozen base's netlist and the new synthesis
+# SEARCH changes the update engine's decision only for its own opcode, and
+# the register block's checks only for a COMMAND write of that opcode.
+PATCH_CONDITIONS := --condition u_update.opcode=5 --condition 'reg_wdata[2:0]=5'
 search-patch: search-synth finish
-	$(call run_stage,search_patch,python3 scripts/search_patch.py --frozen $(BUILD_DIR)/final.v --synth $(SEARCH_DIR)/synth.v --lef $(PATCH_LEFS) --liberty $(PATCH_LIBS) --work $(SEARCH_DIR)/patch --skip-ports 'scan_out*' --tcl $(SEARCH_DIR)/patch.tcl --report $(SEARCH_DIR)/reports/patch.txt,$(BUILD_DIR)/final.v $(SEARCH_DIR)/synth.v scripts/search_patch.py,$(SEARCH_DIR)/patch.tcl)
+	$(call run_stage,search_patch,python3 scripts/search_patch.py --frozen $(BUILD_DIR)/final.v --synth $(SEARCH_DIR)/synth.v --lef $(PATCH_LEFS) --liberty $(PATCH_LIBS) --work $(SEARCH_DIR)/patch --skip-ports 'scan_out*' $(PATCH_CONDITIONS) --tcl $(SEARCH_DIR)/patch.tcl --report $(SEARCH_DIR)/reports/patch.txt,$(BUILD_DIR)/final.v $(SEARCH_DIR)/synth.v scripts/search_patch.py flow/search.mk,$(SEARCH_DIR)/patch.tcl)
 
 search-place: search-patch
 	$(call run_stage,search_place,env SEARCH_INPUT=$(BUILD_DIR)/final.odb SEARCH_PATCH=$(SEARCH_DIR)/patch.tcl SEARCH_DIR=$(SEARCH_DIR) $(RUN_OPENROAD) flow/search_eco.tcl,$(BUILD_DIR)/final.odb $(SEARCH_DIR)/patch.tcl $(SETUP) flow/search_eco.tcl,$(SEARCH_DIR)/patched.odb)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import itertools
 import random
 import re
 import sys
@@ -323,8 +324,11 @@ class Miter:
             stack.pop()
         return names[(prefix, net)]
 
-    def differ(self, old, old_nets, new, new_nets, work, abc, substitutions=None):
-        """Indices of the pairs whose functions ABC could not prove equal."""
+    def differ(self, old, old_nets, new, new_nets, work, abc, substitutions=None, condition=None, inside=True,
+               inverted=()):
+        """Indices of the pairs whose functions ABC could not prove equal.
+        With a condition, pairs are compared only where it holds (inside)
+        or only where it fails; an inverted pair is proved complementary."""
         import os
         import subprocess
         os.makedirs(work, exist_ok=True)
@@ -332,8 +336,17 @@ class Miter:
         lines = []
         old_signals = self.cones(old, old_nets, "G", leaves, lines, substitutions, new)
         new_signals = self.cones(new, new_nets, "N", leaves, lines)
+        care = ""
+        if condition:
+            literals = [leaves.setdefault(key, f"L{len(leaves)}") for key, _ in condition.literals]
+            lines.append(f".names {' '.join(literals)} C\n" + "".join(str(value) for _, value in condition.literals) + " 1")
+            care = "1" if inside else "0"
         for index, (a, b) in enumerate(zip(old_signals, new_signals)):
-            lines.append(f".names {a} {b} D{index}\n10 1\n01 1")
+            rows = ["00", "11"] if index in inverted else ["10", "01"]
+            if care:
+                lines.append(f".names {a} {b} C D{index}\n" + "\n".join(f"{row}{care} 1" for row in rows))
+            else:
+                lines.append(f".names {a} {b} D{index}\n" + "\n".join(f"{row} 1" for row in rows))
         with open(f"{work}/miter.blif", "w") as out:
             out.write(".model miter\n.inputs " + " ".join(sorted(set(leaves.values()))) + "\n")
             out.write(".outputs " + " ".join(f"D{i}" for i in range(len(old_nets))) + "\n")
@@ -364,6 +377,54 @@ class Miter:
         return {order[index] for index, literal in enumerate(literals) if literal != 0}
 
 
+class Condition:
+    """A decode of registers or input ports, written NAME=VALUE or
+    NAME[HIGH:LOW]=VALUE, as literals on the leaves of both netlists."""
+
+    def __init__(self, text, graphs):
+        match = re.fullmatch(r"([^=\[\]]+)(?:\[(\d+):(\d+)\])?=(\w+)", text)
+        if not match:
+            sys.exit(f"condition {text}: expected NAME=VALUE or NAME[HIGH:LOW]=VALUE")
+        self.text = text
+        base, high, low, value = match.groups()
+        value = int(value, 0)
+        resolved = [self.resolve(graph, base, high, low, value) for graph in graphs]
+        if any(literals != resolved[0] for literals in resolved):
+            sys.exit(f"condition {text}: the netlists name its bits differently")
+        self.literals = resolved[0]
+        self.forced = dict(self.literals)
+
+    @staticmethod
+    def resolve(graph, base, high, low, value):
+        netlist = graph.netlist
+
+        def bit_key(name):
+            if name in netlist.inputs:
+                return ("port", name)
+            for instance, (master, pins) in netlist.instances.items():
+                if (instance == name or instance.startswith(name + "$")) and graph.is_leaf(master):
+                    outputs = [pin for pin in pins if graph.directions[master].get(pin) == "OUTPUT"]
+                    if len(outputs) == 1:
+                        return ("leaf", instance, outputs[0])
+            return None
+
+        if high is not None:
+            bits = list(range(int(low), int(high) + 1))
+        else:
+            bits = sorted({int(m.group(1)) for name in list(netlist.inputs) + list(netlist.instances)
+                           for m in [re.match(re.escape(base) + r"\[(\d+)\](\$|$)", name)] if m})
+        literals = []
+        for position, bit in enumerate(bits or [None]):
+            key = bit_key(base if bit is None else f"{base}[{bit}]")
+            if key is None:
+                sys.exit(f"condition on {base}: no register or input port for bit {bit}")
+            level = (value >> position) & 1
+            literals.append((key, level ^ (key[0] == "leaf" and key[2] == "QN")))
+        if value >> max(len(bits), 1):
+            sys.exit(f"condition on {base}: {value} does not fit {len(bits)} bits")
+        return literals
+
+
 def read_liberty_functions(paths):
     """Output functions of the combinational cells, as Python callables on
     integers whose bits are simulation patterns."""
@@ -391,6 +452,40 @@ def read_liberty_functions(paths):
     return functions
 
 
+def mapping_libraries(paths, vt, dont_use, work):
+    """Combinational views of one threshold voltage, without the cells that
+    the flow does not use, for ABC to map with."""
+    import fnmatch
+    import gzip
+    import os
+    os.makedirs(work, exist_ok=True)
+    written = []
+    for path in paths:
+        if f"_{vt}_" not in os.path.basename(path):
+            continue
+        opener = gzip.open if path.endswith(".gz") else open
+        kept = []
+        depth = 0
+        skipping = False
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+                if depth == 1 and match:
+                    skipping = any(fnmatch.fnmatch(match.group(1), pattern) for pattern in dont_use)
+                if not skipping or depth == 0:
+                    kept.append(line)
+                depth += line.count("{") - line.count("}")
+                if depth == 1 and skipping and "}" in line:
+                    skipping = False
+        target = f"{work}/{os.path.basename(path).removesuffix('.gz')}"
+        with open(target, "w") as out:
+            out.writelines(kept)
+        written.append(target)
+    if not written:
+        sys.exit(f"no {vt} views among the liberty files")
+    return written
+
+
 def popcount(value):
     return bin(value).count("1")
 
@@ -398,11 +493,20 @@ def popcount(value):
 class Patch:
     """Finds the frozen netlist's nets that, driven by a net of the new
     synthesis, set every changed endpoint right, and builds those nets from
-    new cells and reused nets. Random simulation proposes; the proof that
-    follows decides."""
+    new cells and reused nets. Where every endpoint behind such a net
+    changed only under one condition, the net is instead driven by
+    condition ? cofactor : old net, with the cofactor mapped anew by ABC on
+    frozen nets. Random simulation proposes; the proof that follows decides."""
 
     def __init__(self, old, new, changed, functions, prefix, max_cells, miter, work, abc, banned=(),
-                 patterns=4096, seed="search"):
+                 covered=None, map_libraries=(), patterns=4096, seed="search"):
+        self.covered = covered or {}
+        self.map_libraries = map_libraries
+        self.accepted = []
+        self.keyed = []
+        self.net_count = 0
+        self.cofactors = {}
+        self.constants = {}
         self.miter = miter
         self.work = work
         self.abc = abc
@@ -429,16 +533,31 @@ class Patch:
         self.fixed = 0
         self.substitutions = []
 
-        # reusable nets of the frozen netlist by signature, a driver's own net first
+        # An input port that the frozen netlist buffers is read only through its buffer.
+        self.port_buffers = {}
+        for net in sorted(old.netlist.inputs):
+            for name, pin in sorted(old.loads.get(net, ())):
+                master, pins = old.netlist.instances[name]
+                if family(master) in BUFFERS:
+                    self.port_buffers[net] = old.netlist.resolve(pins["Y"])
+                    break
+
+        # reusable nets of the frozen netlist by signature and by structure, a driver's own net first
         self.by_signature = collections.defaultdict(list)
+        self.by_structure = collections.defaultdict(list)
         for net in sorted(old.driver):
             name, _ = old.driver[net]
             buffered = family(old.netlist.instances[name][0]) in BUFFERS
             self.by_signature[self.signature(old, net)].append((buffered, net))
+            key = old.key(net)
+            if not isinstance(key, tuple):
+                self.by_structure[key].append((buffered, net))
         for net in sorted(old.netlist.inputs):
-            self.by_signature[self.signature(old, net)].append((False, net))
-        for nets in self.by_signature.values():
-            nets.sort()
+            if net not in self.port_buffers:
+                self.by_signature[self.signature(old, net)].append((False, net))
+        for table in (self.by_signature, self.by_structure):
+            for nets in table.values():
+                nets.sort()
         self.targets = {endpoint: self.signature(new, new.netlist.instances[endpoint[0]][1][endpoint[1]])
                         for endpoint in changed}
         self.old_fanout = {}
@@ -449,7 +568,7 @@ class Patch:
             self.leaf_values[key] = random.Random(f"{self.seed}:{key!r}").getrandbits(self.width)
         return self.leaf_values[key]
 
-    def signature(self, graph, net, memo=None, overrides=None):
+    def signature(self, graph, net, memo=None, overrides=None, forced=None):
         memo = self.old_memo if memo is None and graph is self.old else self.new_memo if memo is None else memo
         net = graph.netlist.resolve(net)
         if overrides and net in overrides:
@@ -462,13 +581,15 @@ class Patch:
                 value = self.full if key[1].endswith("1") else 0
             elif key[0] == "floating":
                 sys.exit(f"{net} has no driver")
+            elif forced and key in forced:
+                value = self.full if forced[key] else 0
             else:
                 value = self.leaf_value(key)
         else:
             name, pin = graph.driver[net]
             master, pins = graph.netlist.instances[name]
             function, inputs = self.functions[master][pin]
-            value = function({p: self.signature(graph, pins[p], memo, overrides) for p in inputs}) & self.full
+            value = function({p: self.signature(graph, pins[p], memo, overrides, forced) for p in inputs}) & self.full
         memo[net] = value
         return value
 
@@ -569,12 +690,12 @@ class Patch:
             sys.exit(f"{net} of the new netlist is a leaf or constant with no match")
         name, out_pin = self.new.driver[net]
         master, pins = self.new.netlist.instances[name]
-        new_net = f"{self.prefix}_net{len(self.built)}"
+        new_net = self.new_net()
         self.built[net] = new_net
         connections = {pin: self.build(pin_net, excluded) for pin, pin_net in sorted(pins.items())
                        if self.new.directions[master].get(pin) == "INPUT"}
         connections[out_pin] = new_net
-        self.cells.append((f"{self.prefix}_cell{len(self.cells)}", master, connections, name))
+        self.cells.append((f"{self.prefix}_cell{len(self.cells)}", master, connections, f"synthesis {name}"))
         if len(self.cells) > self.max_cells:
             sys.exit(f"the patch passed {self.max_cells} cells")
         return new_net
@@ -630,20 +751,18 @@ class Patch:
             if not self.endpoints_right(mask, trial, stale | self.dirty):
                 continue
             endpoints = [endpoint for endpoint, bit in self.bit.items() if mask & bit]
-            proposed = {old_net: partner for old_net, partner, _ in self.substitutions}
+            proposed = {entry[0]: entry[1] for entry in self.accepted}
             proposed[net] = candidate
             self.proofs += 1
             if self.miter.differ(self.old, [self.old.netlist.instances[n][1][p] for n, p in endpoints],
                                  self.new, [self.new.netlist.instances[n][1][p] for n, p in endpoints],
                                  f"{self.work}/substitution", self.abc, proposed):
                 continue
-            new_net = self.build(candidate, excluded)
             overrides = trial
             self.dirty |= stale
             self.fixed |= mask
-            self.substitutions.append((net, candidate, new_net))
-            for name, pin in sorted(self.old.loads.get(net, ())):
-                self.moves.append((name, pin, net, new_net))
+            loads = sorted(self.old.loads.get(net, ()))
+            self.accepted.append((net, candidate, mask, excluded, loads))
             if self.fixed == all_mask:
                 break
 
@@ -654,9 +773,244 @@ class Patch:
                 continue
             name, pin = endpoint
             old_net = self.old.netlist.resolve(self.old.netlist.instances[name][1][pin])
-            new_net = self.build(self.new.netlist.instances[name][1][pin], self.dirty)
-            self.moves.append((name, pin, old_net, new_net))
+            candidate = self.new.netlist.resolve(self.new.netlist.instances[name][1][pin])
+            self.accepted.append((old_net, candidate, bit, set(self.dirty), [endpoint]))
             self.rebuilt.append(endpoint)
+
+    def realize(self):
+        """Builds every accepted net: keyed where its endpoints share a proved
+        condition and the keyed form proves, from copied cones otherwise."""
+        groups = collections.defaultdict(list)
+        plain = []
+        for entry in self.accepted:
+            conditions = {self.covered.get(endpoint) for endpoint, bit in self.bit.items() if entry[2] & bit}
+            if len(conditions) == 1 and None not in conditions:
+                groups[conditions.pop()].append(entry)
+            else:
+                plain.append(entry)
+        for condition, entries in groups.items():
+            plain += self.realize_keyed(condition, entries)
+        for net, candidate, mask, excluded, loads in plain:
+            new_net = self.build(candidate, excluded)
+            self.substitutions.append((net, candidate, new_net, None))
+            for name, pin in loads:
+                self.moves.append((name, pin, net, new_net))
+
+    def realize_keyed(self, condition, entries):
+        """Keyed nets of one condition, proved on the patched netlist; returns
+        the entries whose keyed form failed."""
+        excluded = set(self.dirty)
+        for entry in entries:
+            excluded |= entry[3]
+        failed = []
+        while entries:
+            outputs, cells = self.keyed_cells(condition, [(net, candidate) for net, candidate, *_ in entries], excluded)
+            moves = [(name, pin, net, outputs[net]) for net, _, _, _, loads in entries for name, pin in loads]
+            trial = apply_patch(self.old.netlist, self.moves + moves, self.cells + cells, [])
+            graph = Graph(trial, self.old.directions, self.old.leaf_masters)
+            endpoints = [endpoint for endpoint, bit in self.bit.items() if any(entry[2] & bit for entry in entries)]
+            self.proofs += 1
+            wrong = self.miter.differ(graph, [trial.instances[n][1][p] for n, p in endpoints],
+                                      self.new, [self.new.netlist.instances[n][1][p] for n, p in endpoints],
+                                      f"{self.work}/keyed", self.abc)
+            wrong = {endpoints[index] for index in wrong}
+            refuted = [entry for entry in entries if any(entry[2] & self.bit[endpoint] for endpoint in wrong)]
+            if not refuted:
+                self.cells += cells
+                self.moves += moves
+                for net, candidate, mask, _, _ in entries:
+                    self.substitutions.append((net, candidate, outputs[net], condition))
+                    self.keyed.append((condition, outputs[net], [e for e, bit in self.bit.items() if mask & bit]))
+                break
+            failed += refuted
+            entries = [entry for entry in entries if entry not in refuted]
+        return failed
+
+    def new_net(self):
+        self.net_count += 1
+        return f"{self.prefix}_net{self.net_count - 1}"
+
+    def frozen_leaf(self, key):
+        if key[0] == "port":
+            return self.port_buffers.get(key[1], key[1])
+        _, name, pin = key
+        return self.old.netlist.resolve(self.old.netlist.instances[name][1][pin])
+
+    def cofactor_tables(self, condition):
+        """Signatures of both netlists with the condition forced, and the
+        frozen nets by their signature."""
+        if condition.text not in self.cofactors:
+            old_memo, new_memo = {}, {}
+            index = collections.defaultdict(list)
+            for net in sorted(self.old.driver):
+                name, _ = self.old.driver[net]
+                buffered = family(self.old.netlist.instances[name][0]) in BUFFERS
+                index[self.signature(self.old, net, old_memo, None, condition.forced)].append((buffered, net))
+            for nets in index.values():
+                nets.sort()
+            self.cofactors[condition.text] = (new_memo, index)
+        return self.cofactors[condition.text]
+
+    def constant(self, net, condition):
+        """The value of a net of the new synthesis where the condition holds,
+        if it is constant there by ternary simulation, else None."""
+        memo = self.constants.setdefault(condition.text, {})
+        net = self.new.netlist.resolve(net)
+        if net in memo:
+            return memo[net]
+        key = self.new.key(net)
+        if isinstance(key, tuple):
+            if key[0] == "const":
+                value = 1 if key[1].endswith("1") else 0
+            else:
+                value = condition.forced.get(key)
+        else:
+            name, pin = self.new.driver[net]
+            master, pins = self.new.netlist.instances[name]
+            function, inputs = self.functions[master][pin]
+            known = {p: self.constant(pins[p], condition) for p in inputs}
+            free = [p for p in inputs if known[p] is None]
+            rows = 1 << len(free)
+            mask = (1 << rows) - 1
+            values = {p: mask if known[p] else 0 for p in inputs if known[p] is not None}
+            for position, p in enumerate(free):
+                values[p] = sum(1 << row for row in range(rows) if row >> position & 1)
+            result = function(values) & mask
+            value = 0 if result == 0 else 1 if result == mask else None
+        memo[net] = value
+        return value
+
+    def cofactor_cut(self, net, condition, excluded):
+        """A frozen net equal to a net of the new synthesis where the
+        condition holds, whether it is the complement, and whether the
+        match is structural."""
+        key = self.new.key(net)
+        if isinstance(key, tuple):
+            return self.frozen_leaf(key), False, True
+        for _, candidate in self.by_structure.get(key, ()):
+            if candidate not in excluded:
+                return candidate, False, True
+        new_memo, index = self.cofactor_tables(condition)
+        value = self.signature(self.new, net, new_memo, None, condition.forced)
+        if 0 < popcount(value) < self.width:
+            for inverted, target in ((False, value), (True, self.full & ~value)):
+                for _, candidate in index.get(target, ()):
+                    if candidate not in excluded and (net, candidate) not in self.banned:
+                        return candidate, inverted, False
+        return None
+
+    def keyed_cells(self, condition, points, excluded):
+        """Cells for condition ? cofactor : frozen net at each point, mapped
+        by ABC; returns the new net of each point and the cells."""
+        import os
+        import subprocess
+        work = f"{self.work}/keyed"
+        os.makedirs(work, exist_ok=True)
+        for attempt in range(8):
+            inputs = {}
+            lines = []
+            names = {}
+            cuts = []
+            counter = itertools.count()
+
+            def source(net):
+                return inputs.setdefault(net, f"I{len(inputs)}")
+
+            def visit(net):
+                net = self.new.netlist.resolve(net)
+                if net in names:
+                    return names[net]
+                value = self.constant(net, condition)
+                signal = f"W{next(counter)}"
+                if value is not None:
+                    lines.append(f".names {signal}" + ("\n1" if value else ""))
+                else:
+                    cut = self.cofactor_cut(net, condition, excluded)
+                    if cut:
+                        frozen_net, inverted, exact = cut
+                        if not exact:
+                            cuts.append((net, frozen_net, inverted))
+                        lines.append(f".names {source(frozen_net)} {signal}\n{0 if inverted else 1} 1")
+                    else:
+                        name, pin = self.new.driver[net]
+                        master, pins = self.new.netlist.instances[name]
+                        pin_names, rows = self.miter.table(master, pin)
+                        ins = [visit(pins[p]) for p in pin_names]
+                        lines.append(f".names {' '.join(ins)} {signal}\n" + "\n".join(rows) if rows else f".names {signal}")
+                names[net] = signal
+                return signal
+
+            literals = [source(self.frozen_leaf(key)) for key, _ in condition.literals]
+            lines.append(f".names {' '.join(literals)} C\n" + "".join(str(value) for _, value in condition.literals) + " 1")
+            outputs = []
+            for number, (net, candidate) in enumerate(points):
+                cofactor = visit(candidate)
+                lines.append(f".names C {cofactor} {source(net)} Y{number}\n11- 1\n0-1 1")
+                outputs.append(f"Y{number}")
+
+            # cuts found by simulation are proved where the condition holds
+            if not cuts:
+                break
+            wrong = self.miter.differ(self.old, [c[1] for c in cuts], self.new, [c[0] for c in cuts],
+                                      f"{work}/cuts", self.abc, condition=condition, inside=True,
+                                      inverted={i for i, c in enumerate(cuts) if c[2]})
+            if not wrong:
+                break
+            self.banned |= {(cuts[index][0], cuts[index][1]) for index in wrong}
+        else:
+            sys.exit(f"no proved cuts for the cofactors under {condition.text}")
+
+        with open(f"{work}/keyed.blif", "w") as out:
+            out.write(".model keyed\n.inputs " + " ".join(inputs.values()) + "\n")
+            out.write(".outputs " + " ".join(outputs) + "\n" + "\n".join(lines) + "\n.end\n")
+        with open(f"{work}/map.abc", "w") as out:
+            for number, library in enumerate(self.map_libraries):
+                out.write(f"read_lib -s {'-m ' if number else ''}{library}\n")
+            out.write(f"read_blif {work}/keyed.blif\nstrash\ndch\nmap\ntopo\nwrite_blif {work}/mapped.blif\n")
+        if os.path.exists(f"{work}/mapped.blif"):
+            os.remove(f"{work}/mapped.blif")
+        result = subprocess.run([self.abc, "-f", f"{work}/map.abc"], capture_output=True, text=True)
+        with open(f"{work}/map.log", "w") as out:
+            out.write(result.stdout + result.stderr)
+        if result.returncode != 0 or not os.path.exists(f"{work}/mapped.blif"):
+            sys.exit(f"ABC could not map the keyed cofactors, see {work}/map.log")
+
+        # mapped gates into cells, ABC's inner nets into new nets
+        frozen = {signal: net for net, signal in inputs.items()}
+        nets = dict(frozen)
+        aliases = {}
+        cells = []
+        text = open(f"{work}/mapped.blif").read().replace("\\\n", " ")
+        statements = [line.split() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+        for position, words in enumerate(statements):
+            if words[0] == ".names":
+                body = statements[position + 1] if position + 1 < len(statements) else []
+                if len(words) == 3 and body == ["1", "1"]:
+                    aliases[words[2]] = words[1]
+                else:
+                    sys.exit(f"{work}/mapped.blif: unexpected constant or logic {' '.join(words)}")
+
+        def net_of(signal):
+            while signal in aliases:
+                signal = aliases[signal]
+            if signal not in nets:
+                nets[signal] = self.new_net()
+            return nets[signal]
+
+        for words in statements:
+            if words[0] != ".gate":
+                continue
+            master = words[1]
+            connections = {}
+            for binding in words[2:]:
+                pin, signal = binding.split("=", 1)
+                connections[pin] = net_of(signal)
+            cells.append((f"{self.prefix}_cell{len(self.cells) + len(cells)}", master, connections,
+                          f"cofactor under {condition.text}"))
+        if len(self.cells) + len(cells) > self.max_cells:
+            sys.exit(f"the patch passed {self.max_cells} cells")
+        outputs = {net: net_of(f"Y{number}") for number, (net, _) in enumerate(points)}
+        return outputs, cells
 
     def sweep(self):
         """Gates of the frozen netlist that drive nothing once the loads have moved."""
@@ -745,6 +1099,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="combinational cell views")
     parser.add_argument("--work", required=True, help="folder of the proof")
     parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--condition", action="append", default=[],
+                        help="decode NAME=VALUE or NAME[HIGH:LOW]=VALUE under which endpoints may have changed")
+    parser.add_argument("--map-vt", default="LVT", help="threshold voltage of the views that map keyed cofactors")
+    parser.add_argument("--dont-use", nargs="*", default=["*x1p*", "*xp*", "SDF*", "ICG*", "DFFHQx4*", "TIE*", "HB*"])
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
@@ -798,13 +1156,29 @@ def main():
         unproven = miter.differ(old, [p[0] for p in pairs], new, [p[1] for p in pairs], f"{args.work}/endpoints", args.abc)
         changed = [candidates[index] for index in sorted(unproven)]
 
+    # An endpoint is covered by the first condition outside which it is proved unchanged.
+    conditions = [Condition(spec, (old, new)) for spec in args.condition]
+    covered = {}
+    for number, condition in enumerate(conditions):
+        if not changed:
+            break
+        outside = miter.differ(old, [frozen.instances[n][1][p] for n, p in changed],
+                               new, [synth.instances[n][1][p] for n, p in changed],
+                               f"{args.work}/condition{number}", args.abc, condition=condition, inside=False)
+        for index, endpoint in enumerate(changed):
+            if index not in outside:
+                covered.setdefault(endpoint, condition)
+    map_libraries = mapping_libraries(args.liberty, args.map_vt, args.dont_use, f"{args.work}/libraries")
+
     # the patch: rewiring at the lowest points that set every changed endpoint right
     # A reused net that the proof of the whole patch refutes is banned, and the patch made again.
     banned = set()
     for attempt in range(4):
-        patch = Patch(old, new, changed, functions, args.prefix, args.max_cells, miter, args.work, args.abc, banned)
+        patch = Patch(old, new, changed, functions, args.prefix, args.max_cells, miter, args.work, args.abc, banned,
+                      covered, map_libraries)
         patch.substitute()
         patch.rebuild_rest()
+        patch.realize()
         moves, cells, removed = patch.moves, patch.cells, patch.sweep()
         patched = apply_patch(frozen, moves, cells, removed)
         patched_graph = Graph(patched, directions, macros)
@@ -877,8 +1251,17 @@ def main():
             out.write(f"  {name}\n")
         out.write(f"substitutions (frozen net driven by a net of the new synthesis): {len(patch.substitutions)}"
                   f" of {patch.pairs_tried} tried\n")
-        for net, candidate, new_net in patch.substitutions:
-            out.write(f"  {net} <- {new_net} (synthesis {candidate})\n")
+        for net, candidate, new_net, condition in patch.substitutions:
+            keyed = f", under {condition.text} only" if condition else ""
+            out.write(f"  {net} <- {new_net} (synthesis {candidate}{keyed})\n")
+        out.write(f"conditions: {len(conditions)}\n")
+        for condition in conditions:
+            proved = sum(1 for c in covered.values() if c is condition)
+            out.write(f"  {condition.text}: {proved} changed endpoints proved unchanged where it fails\n")
+        rectified = [(condition, endpoint) for condition, _, endpoints in patch.keyed for endpoint in endpoints]
+        out.write(f"endpoints rectified under a condition (condition ? cofactor : frozen net): {len(rectified)}\n")
+        for condition, endpoint in rectified:
+            out.write(f"  {endpoint[0]}/{endpoint[1]} under {condition.text}\n")
         out.write(f"endpoints rebuilt whole: {len(patch.rebuilt)}\n")
         for name, pin in patch.rebuilt:
             out.write(f"  {name}/{pin}\n")
@@ -886,7 +1269,7 @@ def main():
         out.write(f"endpoints proved against the new synthesis after the patch: {len(check)}\n")
         out.write(f"cells added: {len(cells)}\n")
         for name, master, connections, source in cells:
-            out.write(f"  {name} {master} (synthesis {source})\n")
+            out.write(f"  {name} {master} ({source})\n")
         out.write(f"cells removed: {len(removed)}\n")
         for name in removed:
             out.write(f"  {name} {frozen.instances[name][0]}\n")
