@@ -499,14 +499,16 @@ class Patch:
     frozen nets. Random simulation proposes; the proof that follows decides."""
 
     def __init__(self, old, new, changed, functions, prefix, max_cells, miter, work, abc, banned=(),
-                 covered=None, map_libraries=(), patterns=4096, seed="search"):
+                 covered=None, map_libraries=(), cell_vt="L", patterns=4096, seed="search"):
         self.covered = covered or {}
+        self.cell_vt = cell_vt
         self.map_libraries = map_libraries
         self.accepted = []
         self.keyed = []
         self.net_count = 0
         self.cofactors = {}
         self.constants = {}
+        self.levels = {}
         self.miter = miter
         self.work = work
         self.abc = abc
@@ -880,6 +882,35 @@ class Patch:
         memo[net] = value
         return value
 
+    def level(self, net):
+        """Gates between a frozen net and the registers, ports or macros."""
+        net = self.old.netlist.resolve(net)
+        if net not in self.levels:
+            if isinstance(self.old.key(net), tuple) or net not in self.old.driver:
+                self.levels[net] = 0
+            else:
+                name, _ = self.old.driver[net]
+                master, pins = self.old.netlist.instances[name]
+                self.levels[net] = 1 + max([self.level(n) for p, n in pins.items()
+                                            if self.old.directions[master].get(p) == "INPUT"] or [0])
+        return self.levels[net]
+
+    def drive(self, net):
+        if net not in self.old.driver:
+            return 0.0
+        master = self.old.netlist.instances[self.old.driver[net][0]][0]
+        match = re.search(r"x(p?)(\d+)(?:p(\d+))?_ASAP7", master)
+        if not match:
+            return 1.0
+        whole = float(f"{match.group(2)}.{match.group(3) or 0}")
+        return whole / 10 if match.group(1) else whole
+
+    def strongest(self, candidates):
+        # A cut adds load to a frozen net, often on a critical path, so the
+        # strongest driver of the signal is taken (a placement buffer rather
+        # than an x1 gate), and the earliest among equals.
+        return min(candidates, key=lambda net: (-self.drive(net), self.level(net), net), default=None)
+
     def cofactor_cut(self, net, condition, excluded):
         """A frozen net equal to a net of the new synthesis where the
         condition holds, whether it is the complement, and whether the
@@ -887,16 +918,17 @@ class Patch:
         key = self.new.key(net)
         if isinstance(key, tuple):
             return self.frozen_leaf(key), False, True
-        for _, candidate in self.by_structure.get(key, ()):
-            if candidate not in excluded:
-                return candidate, False, True
+        candidate = self.strongest([n for _, n in self.by_structure.get(key, ()) if n not in excluded])
+        if candidate:
+            return candidate, False, True
         new_memo, index = self.cofactor_tables(condition)
         value = self.signature(self.new, net, new_memo, None, condition.forced)
         if 0 < popcount(value) < self.width:
             for inverted, target in ((False, value), (True, self.full & ~value)):
-                for _, candidate in index.get(target, ()):
-                    if candidate not in excluded and (net, candidate) not in self.banned:
-                        return candidate, inverted, False
+                candidate = self.strongest([n for _, n in index.get(target, ())
+                                            if n not in excluded and (net, n) not in self.banned])
+                if candidate:
+                    return candidate, inverted, False
         return None
 
     def keyed_cells(self, condition, points, excluded):
@@ -940,13 +972,17 @@ class Patch:
                 names[net] = signal
                 return signal
 
+            # ABC maps the inverted condition and condition & cofactor of
+            # each point; the last gate is placed here, so that the frozen
+            # net, often on a path with no slack to spare, passes one gate.
             literals = [source(self.frozen_leaf(key)) for key, _ in condition.literals]
             lines.append(f".names {' '.join(literals)} C\n" + "".join(str(value) for _, value in condition.literals) + " 1")
-            outputs = []
+            lines.append(".names C Cn\n0 1")
+            outputs = ["Cn"]
             for number, (net, candidate) in enumerate(points):
                 cofactor = visit(candidate)
-                lines.append(f".names C {cofactor} {source(net)} Y{number}\n11- 1\n0-1 1")
-                outputs.append(f"Y{number}")
+                lines.append(f".names C {cofactor} H{number}\n11 1")
+                outputs.append(f"H{number}")
 
             # cuts found by simulation are proved where the condition holds
             if not cuts:
@@ -960,8 +996,12 @@ class Patch:
         else:
             sys.exit(f"no proved cuts for the cofactors under {condition.text}")
 
+        # arrivals of about 25 ps a gate
         with open(f"{work}/keyed.blif", "w") as out:
             out.write(".model keyed\n.inputs " + " ".join(inputs.values()) + "\n")
+            for net, signal in inputs.items():
+                arrival = 25 * self.level(net)
+                out.write(f".input_arrival {signal} {arrival} {arrival}\n")
             out.write(".outputs " + " ".join(outputs) + "\n" + "\n".join(lines) + "\n.end\n")
         with open(f"{work}/map.abc", "w") as out:
             for number, library in enumerate(self.map_libraries):
@@ -1005,12 +1045,34 @@ class Patch:
             for binding in words[2:]:
                 pin, signal = binding.split("=", 1)
                 connections[pin] = net_of(signal)
-            cells.append((f"{self.prefix}_cell{len(self.cells) + len(cells)}", master, connections,
-                          f"cofactor under {condition.text}"))
+            cells.append([f"{self.prefix}_cell{len(self.cells) + len(cells)}", master, connections,
+                          f"cofactor under {condition.text}"])
+
+        # A frozen net that feeds three or more new cells feeds them through
+        # one buffer, so that a frozen path gains one small load only.
+        fed = collections.defaultdict(list)
+        for cell in cells:
+            for pin, net in cell[2].items():
+                if net in frozen.values() and self.old.directions[cell[1]].get(pin) == "INPUT":
+                    fed[net].append((cell, pin))
+        for net, pins in sorted(fed.items()):
+            if len(pins) < 3:
+                continue
+            buffered = self.new_net()
+            for cell, pin in pins:
+                cell[2][pin] = buffered
+            cells.append([f"{self.prefix}_cell{len(self.cells) + len(cells)}", f"BUFx2_ASAP7_75t_{self.cell_vt}",
+                          {"A": net, "Y": buffered}, f"buffer of {net} for the cofactors"])
+
+        outputs = {}
+        for number, (net, _) in enumerate(points):
+            outputs[net] = self.new_net()
+            cells.append([f"{self.prefix}_cell{len(self.cells) + len(cells)}", f"AO21x1_ASAP7_75t_{self.cell_vt}",
+                          {"A1": net_of("Cn"), "A2": net, "B": net_of(f"H{number}"), "Y": outputs[net]},
+                          f"{net} where {condition.text} fails, else the cofactor"])
         if len(self.cells) + len(cells) > self.max_cells:
             sys.exit(f"the patch passed {self.max_cells} cells")
-        outputs = {net: net_of(f"Y{number}") for number, (net, _) in enumerate(points)}
-        return outputs, cells
+        return outputs, [tuple(cell) for cell in cells]
 
     def sweep(self):
         """Gates of the frozen netlist that drive nothing once the loads have moved."""
@@ -1175,7 +1237,7 @@ def main():
     banned = set()
     for attempt in range(4):
         patch = Patch(old, new, changed, functions, args.prefix, args.max_cells, miter, args.work, args.abc, banned,
-                      covered, map_libraries)
+                      covered, map_libraries, {"LVT": "L", "RVT": "R", "SLVT": "SL"}[args.map_vt])
         patch.substitute()
         patch.rebuild_rest()
         patch.realize()
