@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 # the edit
 source $patch_file
 set new_cells [lmap name $patch_cells { $block findInst $name }]
+set first_new $new_cells
 set new_names [dict create {*}[concat {*}[lmap name $patch_cells { list $name 1 }]]]
 
 # first places: the mean of the placed pins on each new cell's nets, taken
@@ -71,6 +72,98 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+detailed_placement
+
+# timing repair of the patch
+# The new cells come from synthesis unsized, and the frozen drivers of the
+# nets that they join carry more load. Only the patch's nets may be
+# buffered, and combinational cells off the clock tree resized. A resized
+# frozen cell keeps its place: one that would then overlap a neighbour gets
+# its old size back. Its nets are routed again with the patch's.
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc [file normalize [setting SEARCH_SDC $func_sdc]]
+restrict_cells
+set patch_net_names [dict create {*}[concat {*}[lmap name $patch_nets { list $name 1 }]]]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {$on_clock || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {![dict exists $patch_net_names [$net getName]]} { $net setDoNotTouch 1 }
+}
+estimate_parasitics -placement
+set repair_lines [list "before repair: setup WNS [format %.1f [sta::worst_slack -max]] ps"]
+repair_design -slew_margin 10 -cap_margin 10
+
+# frozen cells by row, for the room left to a resized one
+set spans {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} continue
+    dict lappend spans [[$inst getBBox] yMin] $inst
+}
+proc overlaps {inst} {
+    set box [$inst getBBox]
+    foreach other [dict get $::spans [$box yMin]] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} { return 1 }
+    }
+    return 0
+}
+
+# Each pass gives the overlapping cells their old size back and holds them
+# for the next.
+set given_back 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    set resized {}
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict exists $new_names $name]} continue
+        set old_master [dict get $masters $name]
+        if {$old_master eq [[$inst getMaster] getName]} continue
+        if {[overlaps $inst]} {
+            $inst swapMaster [[ord::get_db] findMaster $old_master]
+            $inst setDoNotTouch 1
+            incr reverted
+        } else {
+            lappend resized [list $name $old_master [[$inst getMaster] getName]]
+        }
+    }
+    incr given_back $reverted
+    estimate_parasitics -placement
+    lappend repair_lines [format "pass %d: setup WNS %.1f ps, %d frozen cells resized, %d given their old size back" \
+        $pass [sta::worst_slack -max] [llength $resized] $reverted]
+    if {!$reverted} break
+}
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# buffers join the new cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]} continue
+    lappend patch_cells $name
+    lappend new_cells $inst
+    dict set new_names $name 1
+}
+lappend repair_lines "buffers added: [expr {[llength $new_cells] - [llength $first_new]}]"
+foreach inst [concat [lrange $new_cells [llength $first_new] end] [lmap record $resized { $block findInst [lindex $record 0] }]] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $patch_net_names [$net getName]]} continue
+        lappend patch_nets [$net getName]
+        dict set patch_net_names [$net getName] 1
+    }
+}
+foreach line $repair_lines { puts "search: $line" }
 detailed_placement
 
 # pin access under held wires
@@ -198,9 +291,9 @@ foreach inst $new_cells {
     if {[$inst getLocation] ne [dict get $first_places [$inst getName]]} { lappend moved $inst }
 }
 
-# fill back where no new cell stands
+# fill back where no new or resized cell stands
 set covered {}
-foreach inst $new_cells {
+foreach inst [concat $new_cells [lmap record $resized { $block findInst [lindex $record 0] }]] {
     set box [$inst getBBox]
     dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -255,6 +348,8 @@ close $channel
 set channel [open $eco_dir/reports/patched.txt w]
 puts $channel "cells added: [llength $patch_cells]"
 puts $channel "cells removed: [llength $patch_removed]"
+puts $channel [join $repair_lines "\n"]
+foreach record $resized { puts $channel "  resized [join $record { }]" }
 puts $channel "fill cells dropped under new cells: [llength $fill_dropped] of [llength $fill]"
 puts $channel "nets to route: [llength $route_nets]"
 puts $channel [join $access_lines "\n"]
