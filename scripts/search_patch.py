@@ -924,11 +924,14 @@ class Patch:
         new_memo, index = self.cofactor_tables(condition)
         value = self.signature(self.new, net, new_memo, None, condition.forced)
         if 0 < popcount(value) < self.width:
-            for inverted, target in ((False, value), (True, self.full & ~value)):
-                candidate = self.strongest([n for _, n in index.get(target, ())
-                                            if n not in excluded and (net, n) not in self.banned])
-                if candidate:
-                    return candidate, inverted, False
+            polarity = {}
+            for inverted, target in ((True, self.full & ~value), (False, value)):
+                for candidate in index.get(target, ()):
+                    if candidate[1] not in excluded and (net, candidate[1]) not in self.banned:
+                        polarity[candidate[1]] = inverted
+            candidate = self.strongest(list(polarity))
+            if candidate:
+                return candidate, polarity[candidate], False
         return None
 
     def keyed_cells(self, condition, points, excluded):
@@ -1048,15 +1051,16 @@ class Patch:
             cells.append([f"{self.prefix}_cell{len(self.cells) + len(cells)}", master, connections,
                           f"cofactor under {condition.text}"])
 
-        # A frozen net that feeds three or more new cells feeds them through
-        # one buffer, so that a frozen path gains one small load only.
+        # A frozen net that feeds three or more new cells, or that a late x1
+        # gate drives, feeds them through one buffer, so that a frozen path
+        # gains one small load only.
         fed = collections.defaultdict(list)
         for cell in cells:
             for pin, net in cell[2].items():
                 if net in frozen.values() and self.old.directions[cell[1]].get(pin) == "INPUT":
                     fed[net].append((cell, pin))
         for net, pins in sorted(fed.items()):
-            if len(pins) < 3:
+            if len(pins) < 3 and (self.drive(net) > 1 or self.level(net) < 10):
                 continue
             buffered = self.new_net()
             for cell, pin in pins:
