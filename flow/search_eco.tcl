@@ -40,6 +40,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst $new_cells {
         set xs {}
         set ys {}
+
+        # A buffer that the patch puts on a frozen net stands at that net's
+        # driver, so that the frozen path sees a short stub and not the wire
+        # to the new logic.
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [dict exists $placed [[$driver getInst] getName]]
+                && ![dict exists $new_names [[$driver getInst] getName]]} {
+                lassign [[$driver getInst] getLocation] x y
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                dict set placed [$inst getName] 1
+                continue
+            }
+        }
+
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
