@@ -975,9 +975,10 @@ class Patch:
                 names[net] = signal
                 return signal
 
-            # ABC maps the inverted condition and condition & cofactor of
-            # each point; the last gate is placed here, so that the frozen
-            # net, often on a path with no slack to spare, passes one gate.
+            # ABC maps the inverted condition and, for each point, the
+            # condition and its cofactor. The last gate is added afterwards,
+            # so that the frozen net passes one gate only, because its path
+            # often has no slack to spare.
             literals = [source(self.frozen_leaf(key)) for key, _ in condition.literals]
             lines.append(f".names {' '.join(literals)} C\n" + "".join(str(value) for _, value in condition.literals) + " 1")
             lines.append(".names C Cn\n0 1")
@@ -999,12 +1000,8 @@ class Patch:
         else:
             sys.exit(f"no proved cuts for the cofactors under {condition.text}")
 
-        # arrivals of about 25 ps a gate
         with open(f"{work}/keyed.blif", "w") as out:
             out.write(".model keyed\n.inputs " + " ".join(inputs.values()) + "\n")
-            for net, signal in inputs.items():
-                arrival = 25 * self.level(net)
-                out.write(f".input_arrival {signal} {arrival} {arrival}\n")
             out.write(".outputs " + " ".join(outputs) + "\n" + "\n".join(lines) + "\n.end\n")
         with open(f"{work}/map.abc", "w") as out:
             for number, library in enumerate(self.map_libraries):
