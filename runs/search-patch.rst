@@ -41,4 +41,6 @@ Figures with placement parasitics at SS in func, from ``make search-place`` and 
      - 79 and 2, 35
      - 20 frozen and 2 new, 4
 
-Not done: the route, finish and sign-off of the keyed patch, hold at FF, and a repair round in the flow itself. The repair figures come from an experiment outside the flow, and the two slew misses that it reports (``clkbuf_macro_1/A`` and ``clkbuf_macro_2/A``, 338 ps against 320) are present in the frozen base under the same parasitics.
+Hold at FF under the same parasitics is unchanged from the frozen base's figures under that estimate (-34.6 ps, TNS -10,338 ps), and the worst hold path through a new cell has +38.7 ps.
+
+Not done: the route, finish and sign-off of the keyed patch, hold with extracted parasitics, and a repair round in the flow itself. The repair figures come from an experiment outside the flow, and the two slew misses that it reports (``clkbuf_macro_1/A`` and ``clkbuf_macro_2/A``, 338 ps against 320) are present in the frozen base under the same parasitics.
