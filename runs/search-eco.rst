@@ -108,10 +108,14 @@ To find what else stands between the 1.1 base and sign-off, ``flow/finish.tcl`` 
      - ``rules/Corner_Spacing/M2: 11``, ``rules/Corner_Spacing/M3: 33``, the three shorts and the end-of-line and spacing miss of search_net8, all on listed nets.
    * - electrical
      - ``slew/func/SS: 25 pins over; worst search_cell9/B 0.4126 ns (at most 0.32)``, the same in shift, and ``port_buffers: 2 ports meet logic with no buffer or pad between: reg_wdata[1], reg_wdata[2]``: search_cell2 was connected to the port nets, where the frozen design feeds its logic from input buffers.
+   * - drc
+     - ``rule/M2.S.6: 7 of 'Min. corner-to-corner spacing between two M2 : 20nm'`` and ``rule/M3.S.6: 22`` of the same on M3, the corner spacing of the routing check seen by the kit's deck.
+   * - record
+     - ``runs/signoff.csv has no row for emt_search``: the record is written by the first full sign-off with ``--record``.
    * - slack
      - ``setup/func/SS: -0.67644 ns, u_select.main_hit_e4$_DFF_P_/QN to u_update.done_set[3]$_DFFE_PP_/D; 22 of 21704 endpoints miss`` and ``setup/func/TT: -0.2144 ns``, 9 endpoints. Hold passed at SS, TT and FF in both modes, and setup in shift.
 
-Equivalence passed (``equiv``, 6 of 6 items: the patched netlist against the patched RTL's synthesis, with scan_en and test_mode at 0), and so did rtl, structure, crossings, placement, grid, power, IR drop, clocks, constraints, coverage and the bench on the RTL.
+The verdict was ``SIGNOFF FAIL emt_search (not signed off): 23 passed; failed: frozen, routing, drc, lvs, slack, electrical, record``. Worst hold was +9.2 ps (FF). The bench passed on the trial's final netlist (``gatesim``, 24 of 24 items). Equivalence passed (``equiv``, 6 of 6 items: the patched netlist against the patched RTL's synthesis, with scan_en and test_mode at 0), and so did rtl, structure, crossings, placement, grid, power, IR drop, clocks, constraints, coverage and the bench on the RTL.
 
 The setup miss is the patch's own logic. From the frozen net _65095_ the path runs through thirteen new cells in series (search_cell9, 27, 44, 49, 50, 51, 57, 88, 89, 90, 92) to the done_set registers, all of them the x1 cells of the new synthesis, which no repair has sized. Two repair trials on the placed patch, with placement parasitics at SS and every unlisted net held, measured how far sizing reaches:
 
