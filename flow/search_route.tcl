@@ -358,6 +358,92 @@ proc check_die {file round} {
     return [list $markers $found]
 }
 
+# a listed net's shapes on one layer, as boxes
+proc layer_boxes {net layer} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $layer} continue
+                    lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } elseif {[$shape getTechLayer] eq $layer} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set current NULL
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode <= 3} {
+            set current [$decoder getLayer]
+        } elseif {$opcode == 4 || $opcode == 5} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == 8 && $current eq $layer} {
+            lassign [rect_deltas $wire [$decoder getJunctionId]] x1 y1 x2 y2
+            lappend boxes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    return $boxes
+}
+
+# For each corner spacing marker, the listed shape whose edge bounds the
+# marker gets a patch across the marker, 1 nm longer at each end.
+proc extend_line_ends {markers} {
+    set patches {}
+    foreach marker $markers {
+        lassign $marker type sources layer_name box nets
+        if {$type ne "Corner Spacing"} continue
+        lassign $box x1 y1 x2 y2
+        set layer [$::tech findLayer $layer_name]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set found 0
+        foreach name $nets {
+            foreach shape [layer_boxes [dict get $::listed $name] $layer] {
+                lassign $shape sx1 sy1 sx2 sy2
+                if {$vertical && ($sx2 == $x1 || $sx1 == $x2) && $sy1 <= $y2 && $sy2 >= $y1} {
+                    dict lappend patches $name [list $layer $sx1 [expr {$y1 - 1}] $sx2 [expr {$y2 + 1}]]
+                } elseif {!$vertical && ($sy2 == $y1 || $sy1 == $y2) && $sx1 <= $x2 && $sx2 >= $x1} {
+                    dict lappend patches $name [list $layer [expr {$x1 - 1}] $sy1 [expr {$x2 + 1}] $sy2]
+                } else {
+                    continue
+                }
+                set found 1
+                break
+            }
+            if {$found} break
+        }
+    }
+    set count 0
+    dict for {name list} $patches {
+        set encoder [odb::dbWireEncoder]
+        $encoder append [[dict get $::listed $name] getWire]
+        foreach patch [lsort -unique $list] {
+            lassign $patch layer x1 y1 x2 y2
+            set x [expr {($x1 + $x2) / 2}]
+            set y [expr {($y1 + $y2) / 2}]
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+            incr count
+        }
+        $encoder end
+    }
+    return $count
+}
+
 # rounds
 # The scratch router does not hold corner spacing against special wires,
 # which the check over the die then finds on the spliced database. Each
@@ -463,6 +549,21 @@ for {set round 1} {1} {incr round} {
     lappend round_lines [format "round %d: %d nets routed, %d obstructions, %d router violations, %d markers, %d on listed nets" \
         $round [llength $round_nets] [llength $blockages] $router_violations $markers [llength $new_markers]]
     puts "$route_name: [lindex $round_lines end]"
+
+    # corner spacing at listed line ends
+    # Such a marker pairs a listed wire's end with a held one's on the next
+    # track, their corners less than 20 nm apart. The listed end is drawn
+    # 1 nm past the held end, which turns the corners into a parallel run
+    # at the track spacing, and the die is checked again.
+    set extended [extend_line_ends $new_markers]
+    if {$extended} {
+        set check_start [clock seconds]
+        lassign [check_die $report_dir/${route_name}_drc.rpt $round.1] markers new_markers
+        dict incr times check_$round [expr {[clock seconds] - $check_start}]
+        lappend round_lines [format "round %d: %d listed line ends extended, %d markers, %d on listed nets" \
+            $round $extended $markers [llength $new_markers]]
+        puts "$route_name: [lindex $round_lines end]"
+    }
     if {$router_violations || ![llength $new_markers] || $round >= $max_rounds} break
 
     set offenders {}
