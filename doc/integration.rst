@@ -47,7 +47,7 @@ Both revisions ship, the 1.14 GHz speed grade for the higher-bandwidth SKU. An i
 
 The speed grade keeps the base's outline, pins, power grid, macros, placement, clock tree and wires. ECO rounds may resize, swap threshold voltage, buffer or move standard cells, and round 1 only swaps cells to SLVT in place (33 of 52,373 cells in run freeze, round 1). The abstract, the pin order and the supply pins below therefore serve both revisions, while the netlist, the parasitics, the layout and the timing models are each revision's own.
 
-Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on their routed databases (*Eridanus-EMT interface*, Commands). Its base is made from the frozen base of release 1.0, and its speed grade from its base by the same Vt-swap round as in release 1.0. The outline, pins, power grid, macros, clock tree and flip-flops stay. Standard cells are added and removed, and only the nets whose pins changed are routed again, so the abstract and the pin order serve all four databases. Release 1.1 is not yet signed off, and its databases are not ready for integration.
+Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on their routed databases (*Eridanus-EMT interface*, Commands). Its base is made from the frozen base of release 1.0, and its speed grade from its base by the same Vt-swap round as in release 1.0. The outline, pins, power grid, macros, clock tree and flip-flops stay. Standard cells are added and resized, and only the nets whose pins changed are routed again, so the abstract and the pin order serve all four databases. Release 1.1 is not yet signed off, and its databases are not ready for integration.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Release 1.1: SEARCH by functional ECO
 =====================================
 
-Release 1.1 adds SEARCH (opcode 5) to both frozen revisions of release 1.0. The command probes the staged key in one key slot, as the search step of INSERT, DELETE and MOVE does, and ends FOUND (code 10) with the entry's TABLE, WAY and SET, or NOT_FOUND with location 0 (*Eridanus-EMT interface*, Commands). Both revisions are past netlist freeze, so the change is made on their routed databases. The floorplan, macros, pins, power grid, clock tree and flip-flops stay, standard cells are added and removed, and only the nets whose pins changed are routed again. The base has no spare cells, so this is an all-layer ECO and not a metal-only one.
+Release 1.1 adds SEARCH (opcode 5) to both frozen revisions of release 1.0. The command probes the staged key in one key slot, as the search step of INSERT, DELETE and MOVE does, and ends FOUND (code 10) with the entry's TABLE, WAY and SET, or NOT_FOUND with location 0 (*Eridanus-EMT interface*, Commands). Both revisions are past netlist freeze, so the change is made on their routed databases. The floorplan, macros, pins, power grid, clock tree and flip-flops stay, standard cells are added and resized, and only the nets whose pins changed are routed again. The base has no spare cells, so this is an all-layer ECO and not a metal-only one.
 
 Run search-1
 ------------
