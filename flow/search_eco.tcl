@@ -90,11 +90,110 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# free M2 tracks over the pins, among the frozen wires
+set tech [[ord::get_db] getTech]
+set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
+set track_ys [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
+set patch_net_names [dict create {*}[concat {*}[lmap name $patch_nets { list $name 1 }]]]
+
+proc tracks_between {low high} {
+    set first [lsearch -sorted -integer -bisect $::track_ys $low]
+    set found {}
+    foreach y [lrange $::track_ys [expr {max($first, 0)}] end] {
+        if {$y > $high} break
+        if {$y >= $low} { lappend found $y }
+    }
+    return $found
+}
+
+# held M2 shapes by track and micron bin
+proc add_held {x1 y1 x2 y2 name} {
+    foreach y [tracks_between [expr {$y1 - 8}] [expr {$y2 + 8}]] {
+        for {set bin [expr {$x1 / 1000}]} {$bin <= $x2 / 1000} {incr bin} { lappend ::held_m2($y,$bin) [list $x1 $x2 $name] }
+    }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $patch_net_names [$net getName]]} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $m2} continue
+                    add_held [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] [$net getName]
+                }
+            } elseif {[$shape getTechLayer] eq $m2} {
+                add_held [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]
+            }
+        }
+    }
+}
+
+# fewest free M2 tracks over any signal pin of a cell
+# A track counts as free where no held M2 shape comes within 45 nm of the
+# pin's centre line, room for a V1 landing and its line-end spacing.
+proc pin_access {inst} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] origin_x origin_y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set fewest 1000
+    set own {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set own [[$iterm getNet] getName] 1 }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set free 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $::m1} continue
+                set x1 [$box xMin]
+                set y1 [$box yMin]
+                set x2 [$box xMax]
+                set y2 [$box yMax]
+                if {$orient in {MX R180}} { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+                if {$orient in {MY R180}} { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+                set x [expr {$origin_x + ($x1 + $x2) / 2}]
+                foreach y [tracks_between [expr {$origin_y + $y1 + 9}] [expr {$origin_y + $y2 - 9}]] {
+                    set clear 1
+                    for {set bin [expr {($x - 45) / 1000}]} {$bin <= ($x + 45) / 1000 && $clear} {incr bin} {
+                        if {![info exists ::held_m2($y,$bin)]} continue
+                        foreach span $::held_m2($y,$bin) {
+                            lassign $span low high name
+                            if {$low < $x + 45 && $high > $x - 45 && ![dict exists $own $name]} {
+                                set clear 0
+                                break
+                            }
+                        }
+                    }
+                    incr free $clear
+                }
+            }
+        }
+        set fewest [expr {min($fewest, $free)}]
+    }
+    return $fewest
+}
+
+set min_tracks [setting SEARCH_ACCESS_TRACKS 2]
+
 # timing repair of the patch
 # The new cells come from synthesis unsized, and the frozen drivers of the
 # nets that they join carry more load. Only the patch's nets may be
 # buffered, and combinational cells off the clock tree resized. A resized
-# frozen cell keeps its place: one that would then overlap a neighbour gets
+# frozen cell keeps its place: one that would then overlap a neighbour, or
+# have a pin under fewer free M2 tracks than a new cell may, gets
 # its old size back. Its nets are routed again with the patch's.
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -145,7 +244,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {![dict exists $masters $name] || [dict exists $new_names $name]} continue
         set old_master [dict get $masters $name]
         if {$old_master eq [[$inst getMaster] getName]} continue
-        if {[overlaps $inst]} {
+        if {[overlaps $inst] || [pin_access $inst] < $min_tracks} {
             $inst swapMaster [[ord::get_db] findMaster $old_master]
             $inst setDoNotTouch 1
             incr reverted
@@ -188,100 +287,9 @@ detailed_placement
 # it. The router's violations came at pins with one free track or none.
 # Such a cell gets a blockage over its spot, a micron wider each side, and
 # the new cells are legalized again. The blockages go before the write.
-set tech [[ord::get_db] getTech]
-set m1 [$tech findLayer M1]
-set m2 [$tech findLayer M2]
-set track_ys [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
-set patch_net_names [dict create {*}[concat {*}[lmap name $patch_nets { list $name 1 }]]]
-
-proc tracks_between {low high} {
-    set first [lsearch -sorted -integer -bisect $::track_ys $low]
-    set found {}
-    foreach y [lrange $::track_ys [expr {max($first, 0)}] end] {
-        if {$y > $high} break
-        if {$y >= $low} { lappend found $y }
-    }
-    return $found
-}
-
-# held M2 shapes by track and micron bin
-proc add_held {x1 y1 x2 y2} {
-    foreach y [tracks_between [expr {$y1 - 8}] [expr {$y2 + 8}]] {
-        for {set bin [expr {$x1 / 1000}]} {$bin <= $x2 / 1000} {incr bin} { lappend ::held_m2($y,$bin) [list $x1 $x2] }
-    }
-}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $patch_net_names [$net getName]]} continue
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                foreach box [$via getBoxes] {
-                    if {[$box getTechLayer] ne $m2} continue
-                    add_held [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-                }
-            } elseif {[$shape getTechLayer] eq $m2} {
-                add_held [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-            }
-        }
-    }
-}
-
-# fewest free M2 tracks over any signal pin of a cell
-# A track counts as free where no held M2 shape comes within 45 nm of the
-# pin's centre line, room for a V1 landing and its line-end spacing.
-proc pin_access {inst} {
-    set master [$inst getMaster]
-    lassign [$inst getLocation] origin_x origin_y
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set orient [$inst getOrient]
-    set fewest 1000
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set free 0
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne $::m1} continue
-                set x1 [$box xMin]
-                set y1 [$box yMin]
-                set x2 [$box xMax]
-                set y2 [$box yMax]
-                if {$orient in {MX R180}} { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
-                if {$orient in {MY R180}} { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
-                set x [expr {$origin_x + ($x1 + $x2) / 2}]
-                foreach y [tracks_between [expr {$origin_y + $y1 + 9}] [expr {$origin_y + $y2 - 9}]] {
-                    set clear 1
-                    for {set bin [expr {($x - 45) / 1000}]} {$bin <= ($x + 45) / 1000 && $clear} {incr bin} {
-                        if {![info exists ::held_m2($y,$bin)]} continue
-                        foreach span $::held_m2($y,$bin) {
-                            lassign $span low high
-                            if {$low < $x + 45 && $high > $x - 45} {
-                                set clear 0
-                                break
-                            }
-                        }
-                    }
-                    incr free $clear
-                }
-            }
-        }
-        set fewest [expr {min($fewest, $free)}]
-    }
-    return $fewest
-}
 
 set first_places {}
 foreach inst $new_cells { dict set first_places [$inst getName] [$inst getLocation] }
-set min_tracks [setting SEARCH_ACCESS_TRACKS 2]
 set access_passes [setting SEARCH_ACCESS_PASSES 6]
 set blockages {}
 set access_lines {}

@@ -140,3 +140,33 @@ The setup miss is the patch's own logic. From the frozen net _65095_ the path ru
      - 79 cells resized, 24 buffers
 
 Sizing cannot close the path, so the patch itself must be shallower. The substitutions copy whole cones of the new synthesis from the lowest frozen nets that set each changed endpoint right, and the new synthesis restructured the update engine's decision logic. Opcode 5 never reached the update engine in release 1.0, so its changed endpoints are expected to differ only while the engine's opcode register holds 5 (not yet proved). A patch keyed to that condition, which selects between the frozen endpoint logic and the cofactor of the new logic for opcode 5, would keep every other command on the frozen paths and add one or two levels in front of the registers.
+
+Keyed patch, repair and route
+-----------------------------
+
+Three changes answer the trial. The patch is keyed to the decode under which each endpoint changes, so every other command keeps the frozen paths, and no gate of the frozen base is removed (run search-patch, ``runs/search-patch.rst``). ``flow/search_eco.tcl`` repairs the patch's timing before the pin-access passes: only the patch's nets may be buffered, combinational cells off the clock tree may be resized in place, and a resized frozen cell that would overlap a neighbour, or leave a pin with fewer than two free M2 tracks, gets its old size back and is held for the next of up to three passes. The route stage legalizes new cells away from spots without free M2 tracks, routes in a window of 6 um around the listed pins, checks the die in a session of its own, and mends corner spacing at listed line ends (run search-route, ``runs/search-route.rst``, on the first patch: 0 router violations, 0 markers on listed nets, 0 held nets changed).
+
+Run search-2 is the same chain on the keyed patch with the repair, made in the development build on the frozen base of run search-1 at eight threads (not a clean checkout). With placement parasitics at SS in func:
+
+.. code-block:: text
+
+   cells added: 101 (96 of the patch, 5 buffers of the repair), removed: 0
+   before repair: setup WNS -51.8 ps
+   pass 1: setup WNS -4.6 ps, 15 frozen cells resized, 5 given their old size back
+   pass 2: setup WNS -4.1 ps, 15 frozen cells resized, 5 given their old size back
+   pass 3: setup WNS -4.1 ps, 16 frozen cells resized, 0 given their old size back
+   pin access: 9, 5, 1, 1 and 0 new cells with a pin of fewer than 2 free M2 tracks
+   nets to route: 212
+
+The route of its 212 nets left one router violation and seven markers on listed nets:
+
+.. code-block:: text
+
+   round 1: 212 nets routed, 0 obstructions, 1 router violations, 309 markers, 35 on listed nets
+   round 1: 27 listed line ends extended, 281 markers, 7 on listed nets
+   held nets whose wires differ from the input: 0
+   Short on M2 at 233167 140616 233204 140634: net:net8195 net:net8415
+
+The short lies on the output pin of place8196, a frozen BUFx2 that the repair resized to BUFx12f, under a held M2 wire of net8415. The pin-access rule, fitted to the new cells' pins, passes this wide pin, so it does not give the cell back its old size.
+
+A trial sign-off of that database after ``flow/finish.tcl`` (``--only slack,electrical,frozen,equiv,corners,parasitics``) passed all six checks: setup +21.1 ps at SS, +231.7 ps at TT and +289.3 ps at FF in func, hold +27.3, +15.7 and +9.4 ps at SS, TT and FF, no slew, capacitance or port-buffer miss, the frozen table (clock tree, pins, pin order, outline, placement) and the equivalence of the netlist with the patched RTL. The routing, DRC and LVS checks were not run on it, since the route stage had rejected it.

@@ -8,19 +8,19 @@ Release 1.1 adds the SEARCH command (opcode 5), which finds where a key is store
 
 ## Release 1.1: not signed off
 
-Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a clean clone of commit 5bcedd9, eight threads, record in [runs/search-eco.rst](runs/search-eco.rst)) and from checks on the sources of commit fcdfcd3 and later, each named below.
+Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from runs search-patch, search-route and search-2 made in the development build on search-1's frozen base, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
 
 | item | state |
 |---|---|
 | interface manual, specification, design review (S1, S2) | written for release 1.1 |
 | RTL change | in `eco/search.patch`: the register block accepts opcode 5 with complete key staging, and the update engine decides FOUND or NOT_FOUND; no new state or flip-flop |
-| bench on the patched RTL | 12 runs, 16 of 16 items pass, 13.5 s of simulation (commit fcdfcd3) |
+| bench on the patched RTL | 12 runs, 16 of 16 items pass, 13.5 s of simulation (commit fcdfcd3); the bench also passed on the netlist of the first trial (gate simulation, 24 of 24 items) |
 | mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason (commit fcdfcd3) |
 | frozen base rebuilt | run search-1: final.v and final.odb have the netlist-freeze checksums, and the 1.0 pair signed off again (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in that clone) |
-| functional patch | 216 endpoints changed, 19 proved substitutions, 142 cells added, 111 removed, the patched netlist proved equal to the new synthesis on 3,895 endpoints |
-| route of the changed nets only | **fails**: 8 router violations at new cells' pins and 58 die-check markers on listed nets; every held net kept its wires (run search-1) |
-| timing of the patch | **fails**: -676 ps setup at SS in a trial sign-off of the failed route, from a chain of thirteen unsized new cells; hold passes |
-| 1.1 speed grade, views, `make signoff` of four revisions, v1.1 | not reached |
+| functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, the patched netlist proved equal to the new synthesis on 3,895 endpoints (run search-patch) |
+| timing of the patch | repaired in `flow/search_eco.tcl` (16 frozen cells resized in place, 5 buffers); a trial sign-off of run search-2 met setup (+21.1 ps at SS) and hold (+9.4 ps at FF) with no slew or port miss |
+| route of the changed nets only | held nets keep their wires exactly in every run; run search-route (first patch) routed clean, run search-2 (keyed patch with repair) left **1 router violation** at a resized frozen buffer's pin and 7 markers on listed nets |
+| 1.1 base's full sign-off, the 1.1 speed grade, views, `make signoff` of four revisions, v1.1 | not reached |
 
 Release 1.0 below is unchanged: its RTL, flow and databases are rebuilt by `make` exactly as at netlist freeze.
 
@@ -83,7 +83,7 @@ Closed:
 
 Open:
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; signoff/pending, clock_insertion);
-- release 1.1: the route of the changed nets with every other wire held (8 router violations at new cells' pins, 58 markers of the router's check on listed nets, mostly corner spacing to held wires), the patch's setup miss (-676 ps at SS, from thirteen unsized new cells in series, and -136 ps after a repair trial that sized and buffered), the 25 slew misses on new cells' pins, and the two input ports (reg_wdata[1], reg_wdata[2]) that the patch connects to a new cell without their buffers (runs/search-eco.rst);
+- release 1.1: the route of the keyed patch with its repair (run search-2: one short at the output pin of place8196, a frozen buffer resized to BUFx12f under a held M2 wire, and seven markers on listed nets), then the whole sign-off of the 1.1 base; the routing, DRC and LVS checks have not yet judged a 1.1 database that the route stage accepts (runs/search-eco.rst);
 - release 1.1: the speed grade, the sign-off of both 1.1 revisions with every own check, their views, one uninterrupted `make signoff` of all four revisions from an empty folder, `signoff run --release` on the 1.1 configurations and the tag v1.1.
 
 Known weaknesses:
