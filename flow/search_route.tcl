@@ -564,7 +564,9 @@ for {set round 1} {1} {incr round} {
             $round $extended $markers [llength $new_markers]]
         puts "$route_name: [lindex $round_lines end]"
     }
-    if {$router_violations || ![llength $new_markers] || $round >= $max_rounds} break
+    # A router violation on a listed net is also a marker of the die check,
+    # so the next round routes that net again with an obstruction over it.
+    if {![llength $new_markers] || $round >= $max_rounds} break
 
     set offenders {}
     foreach marker $new_markers {
