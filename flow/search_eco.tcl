@@ -199,6 +199,11 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc [file normalize [setting SEARCH_SDC $func_sdc]]
 restrict_cells
+
+# The widest buffers' output pins reach under held M2 wires that the router
+# cannot pass (place8196 as BUFx12f shorted to two held nets in turn), so
+# the repair does not use them.
+set_dont_use [get_lib_cells {*/BUFx10_* */BUFx12* */BUFx16* */BUFx24*}]
 set patch_net_names [dict create {*}[concat {*}[lmap name $patch_nets { list $name 1 }]]]
 set masters {}
 foreach inst [$block getInsts] {
