@@ -167,6 +167,6 @@ The route of its 212 nets left one router violation and seven markers on listed 
    held nets whose wires differ from the input: 0
    Short on M2 at 233167 140616 233204 140634: net:net8195 net:net8415
 
-The short lies on the output pin of place8196, a frozen BUFx2 that the repair resized to BUFx12f, under a held M2 wire of net8415. The pin-access rule, fitted to the new cells' pins, passes this wide pin, so it does not give the cell back its old size.
+The short lies on the output pin of place8196, a frozen BUFx2 that the repair resized to BUFx12f, under a held M2 wire of net8415. The pin-access rule, fitted to the new cells' pins, passes this wide pin, so it does not give the cell back its old size. The stage then went on to further rounds despite a router violation (commit 9a686ef). Round 2 routed the four nets of the markers again under seven obstructions, and the short moved to the same pin's other side, against the held net _42705_. Round 3 ended the same way (1 router violation, 1 marker on a listed net), and the stage failed. The repair now leaves out BUFx10 and wider buffers (commit 5bda469), which with placement parasitics still ends at -4.1 ps with 16 frozen cells resized.
 
 A trial sign-off of that database after ``flow/finish.tcl`` (``--only slack,electrical,frozen,equiv,corners,parasitics``) passed all six checks: setup +21.1 ps at SS, +231.7 ps at TT and +289.3 ps at FF in func, hold +27.3, +15.7 and +9.4 ps at SS, TT and FF, no slew, capacitance or port-buffer miss, the frozen table (clock tree, pins, pin order, outline, placement) and the equivalence of the netlist with the patched RTL. The routing, DRC and LVS checks were not run on it, since the route stage had rejected it.

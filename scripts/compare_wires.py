@@ -29,10 +29,10 @@ class DefError(Exception):
     pass
 
 
-def odb_to_def(path, folder):
+def odb_to_def(path, folder, side):
     """Write a DEF of an .odb with openroad and return its path."""
-    out = os.path.join(folder, os.path.basename(path) + ".def")
-    script = os.path.join(folder, "write_def.tcl")
+    out = os.path.join(folder, "%s_%s.def" % (side, os.path.basename(path)))
+    script = os.path.join(folder, "write_def_%s.tcl" % side)
     with open(script, "w") as channel:
         channel.write("read_db {%s}\nwrite_def {%s}\n" % (path, out))
     result = subprocess.run(
@@ -297,8 +297,8 @@ def main():
     try:
         lef_vias = lef_via_layers(arguments.lef)
         with tempfile.TemporaryDirectory() as folder:
-            files = [odb_to_def(path, folder) if path.endswith(".odb") else path
-                     for path in (arguments.before, arguments.after)]
+            files = [odb_to_def(path, folder, side) if path.endswith(".odb") else path
+                     for side, path in (("before", arguments.before), ("after", arguments.after))]
             before = read_wiring(files[0], lef_vias)
             after = read_wiring(files[1], lef_vias)
     except (DefError, OSError) as error:
