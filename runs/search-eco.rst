@@ -170,3 +170,44 @@ The route of its 212 nets left one router violation and seven markers on listed 
 The short lies on the output pin of place8196, a frozen BUFx2 that the repair resized to BUFx12f, under a held M2 wire of net8415. The pin-access rule, fitted to the new cells' pins, passes this wide pin, so it does not give the cell back its old size. The stage then went on to further rounds despite a router violation (commit 9a686ef). Round 2 routed the four nets of the markers again under seven obstructions, and the short moved to the same pin's other side, against the held net _42705_. Round 3 ended the same way (1 router violation, 1 marker on a listed net), and the stage failed. The repair now leaves out BUFx10 and wider buffers (commit 5bda469), which with placement parasitics still ends at -4.1 ps with 16 frozen cells resized.
 
 A trial sign-off of that database after ``flow/finish.tcl`` (``--only slack,electrical,frozen,equiv,corners,parasitics``) passed all six checks: setup +21.1 ps at SS, +231.7 ps at TT and +289.3 ps at FF in func, hold +27.3, +15.7 and +9.4 ps at SS, TT and FF, no slew, capacitance or port-buffer miss, the frozen table (clock tree, pins, pin order, outline, placement) and the equivalence of the netlist with the patched RTL. The routing, DRC and LVS checks were not run on it, since the route stage had rejected it.
+
+Run search-3 is the same chain with the widest buffers left out of the repair, made by hand with the stage scripts of commit 5bda469 in a copy of the development build (the base of run search-1, six threads, not through make). Its route was clean:
+
+.. code-block:: text
+
+   listed nets: 211 (0 had wires, destroyed here)
+   round 1: 211 nets routed, 0 obstructions, 0 router violations, 312 markers, 38 on listed nets
+   round 1: 35 listed line ends extended, 276 markers, 2 on listed nets
+   round 2: 2 nets routed, 2 obstructions, 0 router violations, 275 markers, 1 on listed nets
+   round 2: 1 listed line ends extended, 274 markers, 0 on listed nets
+   router violations in the last scratch route: 0
+   held nets whose wires differ from the input: 0
+   time total: 1113 s
+
+The 274 markers of the router's check over the die name no listed net, against 275 on the frozen base of run freeze. ``scripts/compare_wires.py`` compared every net of the frozen base with the 1.1 base after ``flow/finish.tcl``:
+
+.. code-block:: text
+
+   nets compared: 54137 regular, 2 special
+   nets that differ: 210 (added 101, removed 0, changed 109)
+   nets that differ outside the allowed list: 0
+
+So the clock nets, the supplies and every signal net outside the change keep exactly the frozen wires. The 210 nets are the change's own (the 101 nets of new cells and 109 frozen nets whose pins changed, out of 211 listed). The same script had first reported 0 nets that differ on this pair. Both databases are named final.odb, and their DEFs overwrote each other in its scratch folder, so one DEF was compared with itself. That is fixed (commit 945b509), and the script's tests still pass. The layout is ``search-3.png``.
+
+.. list-table:: Cells of the 1.1 base in run search-3, against the frozen base
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - added by the patch
+     - 96
+   * - buffers added by the repair
+     - 5
+   * - frozen cells resized in place
+     - 16
+   * - removed
+     - 0
+   * - moved
+     - 0 (only new cells are legalized, 32 of them again away from spots without free M2 tracks; 131 fill cells give way)
+   * - nets routed again
+     - 211 listed, 210 of them with new wires

@@ -8,7 +8,7 @@ Release 1.1 adds the SEARCH command (opcode 5), which finds where a key is store
 
 ## Release 1.1: not signed off
 
-Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from runs search-patch, search-route and search-2 made in the development build on search-1's frozen base, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
+Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from runs search-patch, search-route, search-2 and search-3 made in the development build on search-1's frozen base, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
 
 | item | state |
 |---|---|
@@ -19,7 +19,7 @@ Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a 
 | frozen base rebuilt | run search-1: final.v and final.odb have the netlist-freeze checksums, and the 1.0 pair signed off again (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in that clone) |
 | functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, the patched netlist proved equal to the new synthesis on 3,895 endpoints (run search-patch) |
 | timing of the patch | repaired in `flow/search_eco.tcl` (16 frozen cells resized in place, 5 buffers); a trial sign-off of run search-2 met setup (+21.1 ps at SS) and hold (+9.4 ps at FF) with no slew or port miss |
-| route of the changed nets only | held nets keep their wires exactly in every run; run search-route (first patch) routed clean, run search-2 (keyed patch with repair) left **1 router violation** at a resized frozen buffer's pin and 7 markers on listed nets |
+| route of the changed nets only | run search-3 (keyed patch, repair without the widest buffers): 211 listed nets routed with 0 router violations and 0 markers of the router's check on listed nets; `scripts/compare_wires.py` against the frozen base finds 210 nets that differ, all of them listed, and none outside (every clock and untouched signal net keeps its wires); cells: 96 added by the patch, 5 repair buffers, 16 frozen cells resized in place, none removed or moved |
 | 1.1 base's full sign-off, the 1.1 speed grade, views, `make signoff` of four revisions, v1.1 | not reached |
 
 Release 1.0 below is unchanged: its RTL, flow and databases are rebuilt by `make` exactly as at netlist freeze.
@@ -83,7 +83,7 @@ Closed:
 
 Open:
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; signoff/pending, clock_insertion);
-- release 1.1: the route of the keyed patch with its repair (run search-2: one short at the output pin of place8196, a frozen buffer resized to BUFx12f under a held M2 wire, and seven markers on listed nets), then the whole sign-off of the 1.1 base; the routing, DRC and LVS checks have not yet judged a 1.1 database that the route stage accepts (runs/search-eco.rst);
+- release 1.1: the whole sign-off of the 1.1 base through make (run search-3 was made by hand with the stage scripts, and only some of the sign-off's checks judged it, listed in runs/search-eco.rst); the route's pin-access rule and its 1 nm line-end extensions are judged by the router's own check only, until the routing and DRC checks pass on such a database;
 - release 1.1: the speed grade, the sign-off of both 1.1 revisions with every own check, their views, one uninterrupted `make signoff` of all four revisions from an empty folder, `signoff run --release` on the 1.1 configurations and the tag v1.1.
 
 Known weaknesses:
