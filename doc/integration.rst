@@ -75,7 +75,7 @@ Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on thei
      - ``signoff/emt_search.toml``
      - ``signoff/emt_eco_search.toml``
    * - sign-off verdict
-     - not signed off (runs/search-eco.rst)
+     - not signed off; run search-3 passes frozen, routing, LVS, slack, electrical and equivalence (runs/search-eco.rst)
      - not built
 
 Views

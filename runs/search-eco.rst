@@ -211,3 +211,31 @@ So the clock nets, the supplies and every signal net outside the change keep exa
      - 0 (only new cells are legalized, 32 of them again away from spots without free M2 tracks; 131 fill cells give way)
    * - nets routed again
      - 211 listed, 210 of them with new wires
+
+The sign-off command judged run search-3's 1.1 base with ``--only frozen,routing,lvs,slack,electrical,equiv,placement``, and all seven checks passed (``SIGNOFF PARTIAL emt_search``, 7 passed). Its frozen figures are cells_added 101, cells_removed 0, cells_resized 16, cells_moved 0 and nets_rerouted 210, the same as the wire comparison. Timing in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, frozen base (run search-1)
+     - setup, 1.1 base (run search-3)
+     - hold, frozen base
+     - hold, 1.1 base
+   * - SS
+     - +20.9 ps
+     - +21.1 ps
+     - +24.9 ps
+     - +27.3 ps
+   * - TT
+     - +232.1 ps
+     - +233.0 ps
+     - +13.8 ps
+     - +15.7 ps
+   * - FF
+     - +289.7 ps
+     - +288.4 ps
+     - +9.3 ps
+     - +9.4 ps
+
+The other checks (DRC, the bench on the netlist, power, IR drop, clocks, constraints and the rest) and the project's own checks have not run on this database. It was made outside make, so the whole sign-off must run again on the database that ``make search-finish`` builds.

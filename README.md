@@ -18,7 +18,8 @@ Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a 
 | mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason (commit fcdfcd3) |
 | frozen base rebuilt | run search-1: final.v and final.odb have the netlist-freeze checksums, and the 1.0 pair signed off again (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in that clone) |
 | functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, the patched netlist proved equal to the new synthesis on 3,895 endpoints (run search-patch) |
-| timing of the patch | repaired in `flow/search_eco.tcl` (16 frozen cells resized in place, 5 buffers); a trial sign-off of run search-2 met setup (+21.1 ps at SS) and hold (+9.4 ps at FF) with no slew or port miss |
+| timing of the patch | repaired in `flow/search_eco.tcl` (16 frozen cells resized in place, 5 buffers); on run search-3 the sign-off's slack check passed: setup +21.1, +233.0 and +288.4 ps and hold +27.3, +15.7 and +9.4 ps at SS, TT and FF |
+| partial sign-off of run search-3 | frozen, routing, LVS, slack, electrical, equivalence and placement pass (`SIGNOFF PARTIAL emt_search`, 7 passed); DRC, gate simulation, power, IR drop and the own checks not run |
 | route of the changed nets only | run search-3 (keyed patch, repair without the widest buffers): 211 listed nets routed with 0 router violations and 0 markers of the router's check on listed nets; `scripts/compare_wires.py` against the frozen base finds 210 nets that differ, all of them listed, and none outside (every clock and untouched signal net keeps its wires); cells: 96 added by the patch, 5 repair buffers, 16 frozen cells resized in place, none removed or moved |
 | 1.1 base's full sign-off, the 1.1 speed grade, views, `make signoff` of four revisions, v1.1 | not reached |
 
