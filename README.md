@@ -42,7 +42,7 @@ The flow runs the same at a pinned thread count: runs fourth-pass and freeze (bo
 
 ### Targets and results
 
-Figures come from run freeze (commit e320bec, eight threads), described in [runs/freeze.rst](runs/freeze.rst), with the older runs in [runs/index.rst](runs/index.rst) and the speed grade's rounds in [runs/speed-grade.rst](runs/speed-grade.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. A clean clone of commit e737081 ran `.ci/run` with an empty HOME: 4 passed, 0 failed in 15 minutes (e320bec before it: the same in 17).
+Figures come from run freeze (commit e320bec, eight threads), described in [runs/freeze.rst](runs/freeze.rst), with the older runs in [runs/index.rst](runs/index.rst) and the speed grade's rounds in [runs/speed-grade.rst](runs/speed-grade.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. A clean clone of commit 489cca9 ran `.ci/run` with an empty HOME: 5 passed, 0 failed in 15 min 36 s, with the script tests and the release 1.1 sources' bench, coverage and mutants (e737081 before them: 4 passed in 15 minutes).
 
 | target | specification | 1.10 GHz base | 1.14 GHz speed grade |
 |---|---|---|---|
