@@ -37,10 +37,10 @@ search-patch: search-synth finish
 	$(call run_stage,search_patch,python3 scripts/search_patch.py --frozen $(BUILD_DIR)/final.v --synth $(SEARCH_DIR)/synth.v --lef $(PATCH_LEFS) --liberty $(PATCH_LIBS) --work $(SEARCH_DIR)/patch --skip-ports 'scan_out*' $(PATCH_CONDITIONS) --tcl $(SEARCH_DIR)/patch.tcl --report $(SEARCH_DIR)/reports/patch.txt,$(BUILD_DIR)/final.v $(SEARCH_DIR)/synth.v scripts/search_patch.py flow/search.mk,$(SEARCH_DIR)/patch.tcl)
 
 search-place: search-patch
-	$(call run_stage,search_place,env SEARCH_INPUT=$(BUILD_DIR)/final.odb SEARCH_PATCH=$(SEARCH_DIR)/patch.tcl SEARCH_DIR=$(SEARCH_DIR) $(RUN_OPENROAD) flow/search_eco.tcl,$(BUILD_DIR)/final.odb $(SEARCH_DIR)/patch.tcl $(SETUP) flow/search_eco.tcl,$(SEARCH_DIR)/patched.odb)
+	$(call run_stage,search_place,env SEARCH_INPUT=$(BUILD_DIR)/final.odb SEARCH_PATCH=$(SEARCH_DIR)/patch.tcl SEARCH_DIR=$(SEARCH_DIR) $(RUN_OPENROAD) flow/search_eco.tcl,$(BUILD_DIR)/final.odb $(SEARCH_DIR)/patch.tcl $(SETUP) flow/wire_shapes.tcl flow/search_eco.tcl,$(SEARCH_DIR)/patched.odb)
 
 search-route: search-place
-	$(call run_stage,search_route,env ROUTE_INPUT=$(SEARCH_DIR)/patched.odb ROUTE_NETS=$(SEARCH_DIR)/route_nets.txt ROUTE_OUTPUT=$(SEARCH_DIR)/routed.odb $(RUN_OPENROAD) flow/search_route.tcl,$(SEARCH_DIR)/patched.odb $(SEARCH_DIR)/route_nets.txt $(SETUP) flow/search_route.tcl,$(SEARCH_DIR)/routed.odb)
+	$(call run_stage,search_route,env ROUTE_INPUT=$(SEARCH_DIR)/patched.odb ROUTE_NETS=$(SEARCH_DIR)/route_nets.txt ROUTE_OUTPUT=$(SEARCH_DIR)/routed.odb $(RUN_OPENROAD) flow/search_route.tcl,$(SEARCH_DIR)/patched.odb $(SEARCH_DIR)/route_nets.txt $(SETUP) flow/wire_shapes.tcl flow/search_route.tcl,$(SEARCH_DIR)/routed.odb)
 
 search-finish: search-route
 	$(call run_stage,search_finish,env FINISH_INPUT=$(SEARCH_DIR)/routed.odb FINISH_DIR=$(SEARCH_DIR) FINISH_REPORTS=$(SEARCH_DIR)/reports $(RUN_OPENROAD) flow/finish.tcl,$(SEARCH_DIR)/routed.odb $(SETUP) flow/finish.tcl,$(SEARCH_DIR)/final.gds)

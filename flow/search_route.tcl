@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] wire_shapes.tcl]
 
 # ECO routing of listed nets on a frozen routed database
 # Routed in place, the router moves neighbours and clock trunks, and neither
@@ -360,29 +361,9 @@ proc check_die {file round} {
 
 # a listed net's shapes on one layer, as boxes
 proc layer_boxes {net layer} {
-    set boxes {}
     set wire [$net getWire]
     if {$wire eq "NULL"} { return {} }
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                foreach box [$via getBoxes] {
-                    if {[$box getTechLayer] ne $layer} continue
-                    lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-                }
-            } elseif {[$shape getTechLayer] eq $layer} {
-                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
+    set boxes [wire_boxes $net $layer]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set current NULL
