@@ -153,7 +153,34 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - n/a
      - as freeze, 96 cells added, 0 removed
+   * - search-route
+     - 2047ab9 (1.1 patch)
+     - route of the first patch's 291 nets with every other net held, in the development build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router), 0 markers on listed nets, 0 held nets changed
+     - as search-1
+   * - search-2
+     - 2047ab9 (1.1 patch)
+     - keyed patch with the repair, placed and routed in the development build; route failed, trial sign-off of the rejected database
+     - +21.1 (trial)
+     - 0 (trial)
+     - +9.4 (FF, trial)
+     - n/a
+     - 1 (router), a short at the pin of place8196 resized to BUFx12f
+     - as freeze, 96 cells and 5 buffers added, 16 resized
+   * - search-3
+     - 2047ab9 (1.1 patch)
+     - as search-2 without the widest buffers, made by hand with the stage scripts of 5bda469; routed clean, partial sign-off (frozen, routing, LVS, slack, electrical, equivalence, placement pass)
+     - +21.1
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 0 (router), 0 markers on listed nets; routing and LVS checks pass, DRC not run
+     - as freeze, 96 cells and 5 buffers added, 16 resized, 210 nets rerouted
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1), `the release 1.1 patch <search-patch.rst>`_ (search-patch) and `the routing of release 1.1's patch <search-route.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1), `the release 1.1 patch <search-patch.rst>`_ (search-patch) and `the routing of release 1.1's patch <search-route.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``.
 
 From first-pass on, slack and hold are the sign-off command's, on the routed database with its own extraction, in each mode and corner alone; TNS is the sum of the failing endpoints' slack at SS in func.

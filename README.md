@@ -23,6 +23,8 @@ Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a 
 | route of the changed nets only | run search-3 (keyed patch, repair without the widest buffers): 211 listed nets routed with 0 router violations and 0 markers of the router's check on listed nets; `scripts/compare_wires.py` against the frozen base finds 210 nets that differ, all of them listed, and none outside (every clock and untouched signal net keeps its wires); cells: 96 added by the patch, 5 repair buffers, 16 frozen cells resized in place, none removed or moved |
 | 1.1 base's full sign-off, the 1.1 speed grade, views, `make signoff` of four revisions, v1.1 | not reached |
 
+The routed layout of run search-3's 1.1 base is [runs/search-3.png](runs/search-3.png).
+
 Release 1.0 below is unchanged: its RTL, flow and databases are rebuilt by `make` exactly as at netlist freeze.
 
 ## Release 1.0
