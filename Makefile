@@ -70,8 +70,11 @@ ci: gplace
 	$(RUN_OPENROAD) flow/ci.tcl 2>&1 | tee $(BUILD_DIR)/logs/ci.log
 
 CHECK_DB ?= $(BUILD_DIR)/place.odb
+# the stage that makes CHECK_DB; empty where CHECK_DB is a finished database
+# of release 1.1, whose design description must not rebuild the base's stages
+CHECK_STAGE ?= place
 
-check-floorplan: place
+check-floorplan: $(CHECK_STAGE)
 	$(OPENROAD) -no_init -no_splash -db $(CHECK_DB) -exit scripts/check_floorplan.tcl
 
 clean:

@@ -11,10 +11,10 @@ PATCH_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PATCH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach kind,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
-SEARCH_OWN_ARGS = CHECKS_DIR=build/checks-search DESIGN_JSON=$(SEARCH_DIR)/design.json \
+SEARCH_OWN_ARGS = CHECKS_DIR=build/checks-search DESIGN_JSON=$(SEARCH_DIR)/design.json CHECK_STAGE= \
   CHECK_DB=$(SEARCH_DIR)/final.odb XRESET_NETLIST=$(SEARCH_DIR)/final.v \
   FINAL_DB=$(SEARCH_DIR)/final.odb FINAL_SPEF=$(SEARCH_DIR)/final.spef
-SEARCH_ECO_OWN_ARGS = CHECKS_DIR=build/checks-eco-search DESIGN_JSON=$(SEARCH_DIR)/design.json \
+SEARCH_ECO_OWN_ARGS = CHECKS_DIR=build/checks-eco-search DESIGN_JSON=$(SEARCH_DIR)/design.json CHECK_STAGE= \
   CHECK_DB=$(SEARCH_ECO_DIR)/final.odb XRESET_NETLIST=$(SEARCH_ECO_DIR)/final.v \
   FINAL_DB=$(SEARCH_ECO_DIR)/final.odb FINAL_SPEF=$(SEARCH_ECO_DIR)/final.spef IDLE_SDC=$(ECO_SDC)
 

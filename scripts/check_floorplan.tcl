@@ -24,16 +24,18 @@ proc area {inst} {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# utilization before repair: cells the resizer added carry the source type TIMING
+# utilization before repair: cells the resizer added carry the source type TIMING.
+# Fill (CORE_SPACER) is left out, so that a finished database reads as its placement.
 set before 0.0
 set after 0.0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set after [expr {$after + [area $inst]}]
     if {[$inst getSourceType] ne "TIMING"} { set before [expr {$before + [area $inst]}] }
 }
 set utilization [expr {100 * $before / $core_area}]
 verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-    [format "%.2f%% before repair (target 52 +/- 2), %.2f%% now" $utilization [expr {100 * $after / $core_area}]]
+    [format "%.2f%% before repair (target 52 +/- 2), %.2f%% now, fill left out" $utilization [expr {100 * $after / $core_area}]]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict aspect_ratio [expr {abs($aspect - 1.2) <= 0.05}] \
