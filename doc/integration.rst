@@ -75,8 +75,8 @@ Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on thei
      - ``signoff/emt_search.toml``
      - ``signoff/emt_eco_search.toml``
    * - sign-off verdict
-     - not signed off; run search-3 passes frozen, routing, LVS, slack, electrical and equivalence (runs/search-eco.rst)
-     - not built
+     - not signed off; in run search-4, made in the development build, every check of the sign-off command passes but record (runs/search-eco.rst)
+     - not signed off; in run search-4 every check passes but record, with 49 cells resized against the frozen base (0.29%)
 
 Views
 -----

@@ -239,3 +239,100 @@ The sign-off command judged run search-3's 1.1 base with ``--only frozen,routing
      - +9.4 ps
 
 The other checks (DRC, the bench on the netlist, power, IR drop, clocks, constraints and the rest) and the project's own checks have not run on this database. It was made outside make, so the whole sign-off must run again on the database that ``make search-finish`` builds.
+
+Run search-4: the 1.1 chain through make at eight threads
+---------------------------------------------------------
+
+Run search-4 made both 1.1 revisions through make at eight threads (``make search-eco-wires THREADS=8``), in the development build on the frozen base of run search-1, with the stage scripts of commit fc89112. The placement stage was made again at eight threads, and its database equals run search-3's byte for byte (made at six threads), with the same placement report, route list and list of changed nets. The route at eight threads gave the same rounds and figures as run search-3:
+
+.. code-block:: text
+
+   listed nets: 211 (0 had wires, destroyed here)
+   round 1: 211 nets routed, 0 obstructions, 0 router violations, 312 markers, 38 on listed nets
+   round 1: 35 listed line ends extended, 276 markers, 2 on listed nets
+   round 2: 2 nets routed, 2 obstructions, 0 router violations, 275 markers, 1 on listed nets
+   round 2: 1 listed line ends extended, 274 markers, 0 on listed nets
+   router violations in the last scratch route: 0
+   held nets whose wires differ from the input: 0
+   router check over the die: 274 markers, 0 of them on listed nets
+   time total: 1037 s
+
+``scripts/compare_wires.py`` found, for each 1.1 revision against the frozen base, 210 nets that differ (101 added, 0 removed, 109 changed) of 54,137 regular and 2 special nets, and none outside the list of changed nets. The Vt-swap round gave the 1.1 speed grade the same wires.
+
+The 1.1 speed grade is made from the 1.1 base by the Vt-swap round (``eco/vt_swap.tcl``, the round of the 1.0 speed grade), and not by patching the 1.0 speed grade. So the patch is placed, repaired, routed and compared once, on one database; the round then swaps cells in place by their slack on the patched design, new cells included, and needs no new wire. Patching the 1.0 speed grade would route the change a second time on another database, whose 33 SLVT cells the repair of the patch would have to respect. The round's log on the 1.1 base, with the 877 ps constraints and the parasitics of ``flow/finish.tcl``:
+
+.. code-block:: text
+
+   round1 pass 1: 3 paths under 5.0 ps, 33 cells swapped, setup wns at SS 18.3 ps
+   round1 pass 2: 0 paths under 5.0 ps, 0 cells swapped, setup wns at SS 18.3 ps
+   before:
+   SS setup wns    -10.9 ps  tns      -17.4 ps
+   SS hold  wns     27.3 ps  tns        0.0 ps
+   after (same wires and parasitics):
+   SS setup wns     18.3 ps  tns        0.0 ps
+   FF hold  wns      9.4 ps  tns        0.0 ps
+   cells swapped LVT to SLVT: 33 of 52474 standard cells (0.06%), 0 taken back for hold
+
+The sign-off command then judged both revisions in the development build (``make signoff-search-only`` and ``make signoff-eco-search-only``, three jobs each, without ``--record``). Every check passed but record, which failed because runs/signoff.csv had no rows of the 1.1 configurations yet:
+
+.. code-block:: text
+
+   SIGNOFF FAIL emt_search (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL emt_eco_search (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures of run search-4
+   :header-rows: 1
+
+   * - figure
+     - 1.1 base (909 ps)
+     - 1.1 speed grade (877 ps)
+   * - setup in func at SS, TT, FF
+     - +21.1, +233.0, +288.4 ps
+     - +18.3, +214.0, +270.4 ps
+   * - hold at SS, TT, FF (both modes)
+     - +27.3, +15.7, +9.4 ps
+     - +27.3, +15.7, +9.4 ps
+   * - cells added, removed, resized, moved
+     - 101, 0, 16, 0
+     - 101, 0, 49, 0
+   * - nets rerouted
+     - 210
+     - 210
+   * - ECO size (eco_touched_pct)
+     -
+     - 0.29% (limit 4%)
+   * - router violations, DRC violations
+     - 0, 0
+     - 0, 0
+   * - workload power at TT, of it the SRAMs'
+     - 64.32 mW, 49.67 mW
+     - 65.94 mW, 50.59 mW
+   * - static IR drop
+     - 0.90%
+     - 0.93%
+   * - bench on the final netlist (gatesim)
+     - 24 of 24 items
+     - 24 of 24 items
+   * - mutants, control
+     - 96.7%, 100%
+     - 96.7%, 100%
+
+The speed grade's 49 resized cells are the 16 of the repair and the 33 of the round. Its setup at SS, +18.3 ps, equals the round's own figure.
+
+Two of the project's own checks failed on both revisions, and not for the databases' sake. ``make check-floorplan`` has the base's place stage as a prerequisite, and the 1.1 checks pass the 1.1 design description to it, so it made synthesis, floorplan, grid, scan, placement and the scan-chain record of the frozen base again from the patched RTL, in the development build. The floorplan check then read the new chain record (``scan_chains.txt differs from the stitched order``) and counted fill in its utilization (94.31% before repair), and the shift check read the new record too (``chain 0 stage 0: netlist has u_host.u_reg_block.readback[29]$_SDFFE_PN0P_, list has u_host.u_reg_block.readback[47]$_SDFFE_PN0P_``). The four-state reset check, the SLVT share, idle power and the gating report passed. Commit 3d6bd91 gives check-floorplan its stage through ``CHECK_STAGE``, empty for the 1.1 checks, and leaves fill (CORE_SPACER) out of the utilization. With it the floorplan check passes every item on both 1.1 databases against the frozen base's chain record (53.22% before repair, 54.46% placed, 8 chains of 476, 1277 to 1278 flops), and the base's place.odb reads 53.18% as before. The clean run of all four revisions that this run was to precede was started again from commit 3d6bd91; the first one, from commit fc89112 (started 18:14 UTC), was stopped at 20:40 after it had rebuilt the frozen base, with final.v and final.odb again at the netlist-freeze checksums, since its 1.1 own checks would have failed the same way.
+
+The project's own checks ran on both run search-4 databases after commit 3d6bd91, through the same make targets as in ``make signoff`` (``signoff-search-only`` and ``signoff-eco-search-only``, with the sign-off command itself left out, since it had run):
+
+.. code-block:: text
+
+   1.1 base:          pass check-floorplan, check-xreset, check-shift, check-slvt, check-idle
+   shift PASS: 9417 flops in chains of 476 1277 1277 1277 1278 1277 1277 1278, polarity TIIITIIT (I inverted, T true), 2048 bits checked
+   slvt PASS: SLVT 0 of 52474 standard cells, 0.00% (limit 25%; RVT 10410, LVT 42064)
+   idle PASS: idle 1.136 mW over full load 14.399 mW is 7.9% (limit 15%), standard cells at TT
+   1.1 speed grade:   pass check-floorplan, check-xreset, check-shift, check-slvt, check-idle
+   slvt PASS: SLVT 33 of 52474 standard cells, 0.06% (limit 25%; RVT 10410, LVT 42031)
+   idle PASS: idle 1.168 mW over full load 14.431 mW is 8.1% (limit 15%), standard cells at TT
+
+The four-state reset check passed on the patched RTL and on each final netlist. The gating report at SS gives the update gate, the tightest root gate, +25.5 ps of slack on the 1.1 base and +58.2 ps on the 1.1 speed grade, and a mean register arrival of 354.9 ps (354.7 ps on the frozen base; the clock tree is the frozen one).
+
+``make views`` then wrote the hand-off views of all four revisions in the development build, each corner's timing model in a session of its own. The 1.1 base's abstract LEF equals the 1.0 base's byte for byte (sha256 f29722dec07ca04465fea5fd227bd36147b7014f1fe0df412cd757bf4d68590b), and the 1.1 speed grade's equals the 1.0 speed grade's (164aeec9d1e4d084e0be89a1c75c2e4736a3c7ea7a65d521f3f7c13df993a222). The two speed grades' abstract differs from the bases' only by the SLVT implant layers over the whole outline, which the SLVT cells bring. So the pins, their order and the obstructions that a top sees do not change in release 1.1.

@@ -8,22 +8,29 @@ Release 1.1 adds the SEARCH command (opcode 5), which finds where a key is store
 
 ## Release 1.1: not signed off
 
-Release 1.1 is not yet built to sign-off. Its figures come from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from runs search-patch, search-route, search-2 and search-3 made in the development build on search-1's frozen base, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
+Release 1.1 is built through make but not yet signed off: the one uninterrupted `make signoff` of all four revisions from an empty folder has not ended. Its figures come from run search-4 (both 1.1 revisions made through make at eight threads in the development build, with the stage scripts of commit fc89112, on the frozen base of run search-1), from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from run search-patch, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
 
-| item | state |
-|---|---|
-| interface manual, specification, design review (S1, S2) | written for release 1.1 |
-| RTL change | in `eco/search.patch`: the register block accepts opcode 5 with complete key staging, and the update engine decides FOUND or NOT_FOUND; no new state or flip-flop |
-| bench on the patched RTL | 12 runs, 16 of 16 items pass, 13.5 s of simulation (commit fcdfcd3); the bench also passed on the netlist of the first trial (gate simulation, 24 of 24 items) |
-| mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason (commit fcdfcd3) |
-| frozen base rebuilt | run search-1: final.v and final.odb have the netlist-freeze checksums, and the 1.0 pair signed off again (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in that clone) |
-| functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, the patched netlist proved equal to the new synthesis on 3,895 endpoints (run search-patch) |
-| timing of the patch | repaired in `flow/search_eco.tcl` (16 frozen cells resized in place, 5 buffers); on run search-3 the sign-off's slack check passed: setup +21.1, +233.0 and +288.4 ps and hold +27.3, +15.7 and +9.4 ps at SS, TT and FF |
-| partial sign-off of run search-3 | frozen, routing, LVS, slack, electrical, equivalence and placement pass (`SIGNOFF PARTIAL emt_search`, 7 passed); DRC, gate simulation, power, IR drop and the own checks not run |
-| route of the changed nets only | run search-3 (keyed patch, repair without the widest buffers): 211 listed nets routed with 0 router violations and 0 markers of the router's check on listed nets; `scripts/compare_wires.py` against the frozen base finds 210 nets that differ, all of them listed, and none outside (every clock and untouched signal net keeps its wires); cells: 96 added by the patch, 5 repair buffers, 16 frozen cells resized in place, none removed or moved |
-| 1.1 base's full sign-off, the 1.1 speed grade, views, `make signoff` of four revisions, v1.1 | not reached |
+| item | 1.1 base (909 ps) | 1.1 speed grade (877 ps) |
+|---|---|---|
+| interface manual, specification, design review (S1, S2) | written for release 1.1 | the same |
+| RTL change | in `eco/search.patch`: the register block accepts opcode 5 with complete key staging, and the update engine decides FOUND or NOT_FOUND; no new state or flip-flop | the same |
+| bench on the patched RTL | 12 runs, 16 of 16 items pass (run search-4; 13.5 s of simulation at commit fcdfcd3) | the same |
+| bench on the final netlist | 24 of 24 items (run search-4) | 24 of 24 items (run search-4) |
+| mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason | the same |
+| frozen base rebuilt | run search-1 and the stopped clean run of fc89112: final.v and final.odb have the netlist-freeze checksums | |
+| functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, proved equal to the new synthesis on 3,895 endpoints (run search-patch) | the base's patch, then the Vt-swap round: 33 cells to SLVT |
+| setup in func at SS, TT, FF | +21.1, +233.0, +288.4 ps | +18.3, +214.0, +270.4 ps |
+| hold at SS, TT, FF | +27.3, +15.7, +9.4 ps | the same |
+| cells added, removed, resized, moved against the frozen base | 101 (96 of the patch, 5 repair buffers), 0, 16, 0 | 101, 0, 49, 0; ECO size 0.29% (limit 4%) |
+| nets rerouted | 211 listed, 210 with new wires; `scripts/compare_wires.py`: none outside the list, so every clock and untouched signal net keeps its frozen wires | the same wires |
+| routing, DRC, LVS | 0 router violations, 0 markers of the router's check on listed nets (274 over the die, 275 on the frozen base); the routing, DRC and LVS checks pass | the same |
+| workload power at TT, IR drop | 64.32 mW (49.67 mW SRAMs), 0.90% | 65.94 mW (50.59 mW SRAMs), 0.93% |
+| sign-off command (run search-4, development build) | every check passes but record, which fails without the 1.1 rows of runs/signoff.csv that `--record` writes: `SIGNOFF FAIL emt_search (not signed off): 29 passed; failed: record` | `SIGNOFF FAIL emt_eco_search (not signed off): 29 passed; failed: record` |
+| own checks | OWN_BASE | OWN_ECO |
+| views | VIEWS_BASE | VIEWS_ECO |
+| one `make signoff` of four revisions from an empty folder, `--release`, v1.1 | not reached | not reached |
 
-The routed layout of run search-3's 1.1 base is [runs/search-3.png](runs/search-3.png).
+The routed layout of the 1.1 base is [runs/search-3.png](runs/search-3.png); run search-4's picture is the same file byte for byte.
 
 Release 1.0 below is unchanged: its RTL, flow and databases are rebuilt by `make` exactly as at netlist freeze.
 
@@ -83,11 +90,11 @@ Closed:
 - the speed grade's round 1 (`eco/vt_swap.tcl`, 33 cells to SLVT), its record and per-round table (runs/speed-grade.rst);
 - the hand-off views of both revisions (`make views`), with timing models written without the input drivers, and the integration notes (doc/integration.rst);
 - the four-state reset check passes on the RTL and on the netlists; the router check's markers are explained (runs/router-markers.rst).
+- release 1.1 as make stages: the patch of RTL, model and bench, the keyed functional patch with its repair, the placement and route of the changed nets only with every other net's wires held, the wire comparison, and the Vt-swap round for the 1.1 speed grade; in run search-4 every check of the sign-off command passes on both 1.1 revisions but record (above).
 
 Open:
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; signoff/pending, clock_insertion);
-- release 1.1: the whole sign-off of the 1.1 base through make (run search-3 was made by hand with the stage scripts, and only some of the sign-off's checks judged it, listed in runs/search-eco.rst); the route's pin-access rule and its 1 nm line-end extensions are judged by the router's own check only, until the routing and DRC checks pass on such a database;
-- release 1.1: the speed grade, the sign-off of both 1.1 revisions with every own check, their views, one uninterrupted `make signoff` of all four revisions from an empty folder, `signoff run --release` on the 1.1 configurations and the tag v1.1.
+- release 1.1: one uninterrupted `make signoff` of all four revisions from an empty folder, with the record of the 1.1 sign-offs (`--record`); `signoff run --release` on the 1.1 configurations; the tag v1.1. Run search-4 built and judged both 1.1 revisions through make in the development build, but not from a clean checkout.
 
 Known weaknesses:
 - The eco stage's incremental route does not route clean. On second-pass-eco's routed database (11 changed cells, eight threads, a trial run after third-pass) the router first stopped with DRT-1231 on a pin of a net that the ECO had not touched (net10558); the retry, with that net stripped too, rerouted 24 nets, the others keeping their wires going in, but ended with 243 violations, all between a rerouted net and another (the wires of the other nets were not compared before and after) (SS setup -1.3 ps, FF hold +5.1 ps). The stage now falls back to routing every signal net from its guides whenever a violation is left, as it did in second-pass-eco (0 violations in 34 minutes). That fallback has not run since it was added, because the stage had nothing to repair in runs third-pass, fourth-pass and freeze.
