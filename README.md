@@ -26,8 +26,8 @@ Release 1.1 is built through make but not yet signed off: the one uninterrupted 
 | routing, DRC, LVS | 0 router violations, 0 markers of the router's check on listed nets (274 over the die, 275 on the frozen base); the routing, DRC and LVS checks pass | the same |
 | workload power at TT, IR drop | 64.32 mW (49.67 mW SRAMs), 0.90% | 65.94 mW (50.59 mW SRAMs), 0.93% |
 | sign-off command (run search-4, development build) | every check passes but record, which fails without the 1.1 rows of runs/signoff.csv that `--record` writes: `SIGNOFF FAIL emt_search (not signed off): 29 passed; failed: record` | `SIGNOFF FAIL emt_eco_search (not signed off): 29 passed; failed: record` |
-| own checks | OWN_BASE | OWN_ECO |
-| views | VIEWS_BASE | VIEWS_ECO |
+| own checks (run search-4, after commit 3d6bd91) | floorplan, four-state reset on the patched RTL and netlist, scan shift through all 8 chains, SLVT 0%, idle power 7.9%: all pass; gating report: update gate +25.5 ps at SS | all pass: SLVT 0.06%, idle power 8.1%; update gate +58.2 ps |
+| views (`make views`, run search-4) | written; abstract LEF equal to the 1.0 base's byte for byte | written; abstract LEF equal to the 1.0 speed grade's |
 | one `make signoff` of four revisions from an empty folder, `--release`, v1.1 | not reached | not reached |
 
 The routed layout of the 1.1 base is [runs/search-3.png](runs/search-3.png); run search-4's picture is the same file byte for byte.
