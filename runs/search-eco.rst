@@ -336,3 +336,15 @@ The project's own checks ran on both run search-4 databases after commit 3d6bd91
 The four-state reset check passed on the patched RTL and on each final netlist. The gating report at SS gives the update gate, the tightest root gate, +25.5 ps of slack on the 1.1 base and +58.2 ps on the 1.1 speed grade, and a mean register arrival of 354.9 ps (354.7 ps on the frozen base; the clock tree is the frozen one).
 
 ``make views`` then wrote the hand-off views of all four revisions in the development build, each corner's timing model in a session of its own. The 1.1 base's abstract LEF equals the 1.0 base's byte for byte (sha256 f29722dec07ca04465fea5fd227bd36147b7014f1fe0df412cd757bf4d68590b), and the 1.1 speed grade's equals the 1.0 speed grade's (164aeec9d1e4d084e0be89a1c75c2e4736a3c7ea7a65d521f3f7c13df993a222). The two speed grades' abstract differs from the bases' only by the SLVT implant layers over the whole outline, which the SLVT cells bring. So the pins, their order and the obstructions that a top sees do not change in release 1.1.
+
+Run release-1.1 (not ended at the time of writing)
+--------------------------------------------------
+
+Run release-1.1 is ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` in a clean clone of commit 3d6bd91, from an empty build folder, started at 20:42 UTC. Later commits change records and documents only. What it had shown when this record was written:
+
+- The frozen base to its GDS took 2 h 16 min (detailed route 5,965 s). final.v and final.odb have the netlist-freeze checksums again (4b8c84f9…159ed and 94eed0ed…4a44e4).
+- The 1.1 chain ran through make at eight threads. Its route gave the rounds of run search-4 (0 router violations, 274 markers over the die and none on listed nets, 0 held nets changed, 1,453 s on the shared machine). compare_wires found 210 nets that differ (101 added, 109 changed) and none outside the list, for both 1.1 revisions. The round swapped 33 cells (SS setup at 877 ps from -10.9 to +18.3 ps).
+- Both 1.1 final databases equal run search-4's byte for byte, so the sign-off figures of run search-4 above are those of these databases.
+- The 1.0 base's sign-off ended ``SIGNOFF PASS emt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
+
+The 1.0 speed grade's sign-off, both 1.1 sign-offs with ``--record``, their own checks and the make's exit status were not yet known.
