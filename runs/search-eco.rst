@@ -345,6 +345,7 @@ Run release-1.1 is ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--recor
 - The frozen base to its GDS took 2 h 16 min (detailed route 5,965 s). final.v and final.odb have the netlist-freeze checksums again (4b8c84f9…159ed and 94eed0ed…4a44e4).
 - The 1.1 chain ran through make at eight threads. Its route gave the rounds of run search-4 (0 router violations, 274 markers over the die and none on listed nets, 0 held nets changed, 1,453 s on the shared machine). compare_wires found 210 nets that differ (101 added, 109 changed) and none outside the list, for both 1.1 revisions. The round swapped 33 cells (SS setup at 877 ps from -10.9 to +18.3 ps).
 - Both 1.1 final databases equal run search-4's byte for byte, so the sign-off figures of run search-4 above are those of these databases.
-- The 1.0 base's sign-off ended ``SIGNOFF PASS emt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
+- The 1.0 base's sign-off ended ``SIGNOFF PASS emt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, and all five of its own checks passed.
+- The 1.0 speed grade's sign-off ended ``SIGNOFF PASS emt_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``; its shift and SLVT checks had passed, and its idle-power check was running.
 
-The 1.0 speed grade's sign-off, both 1.1 sign-offs with ``--record``, their own checks and the make's exit status were not yet known.
+Both 1.1 sign-offs with ``--record``, their own checks and the make's exit status were not yet known (23:57 UTC).

@@ -10,7 +10,7 @@ Release 1.1 adds the SEARCH command (opcode 5), which finds where a key is store
 
 Release 1.1 is built through make but not yet signed off: the one uninterrupted `make signoff` of all four revisions from an empty folder has not ended. Its figures come from run search-4 (both 1.1 revisions made through make at eight threads in the development build, with the stage scripts of commit fc89112, on the frozen base of run search-1), from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from run search-patch, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
 
-Run release-1.1, `make signoff` of all four revisions in a clean clone of commit 3d6bd91 from an empty folder, had not ended when this was written. By then it had rebuilt the frozen base with the netlist-freeze checksums, made both 1.1 databases equal to run search-4's byte for byte, and signed off the 1.0 base again (`SIGNOFF PASS emt: 27 passed`).
+Run release-1.1, `make signoff` of all four revisions in a clean clone of commit 3d6bd91 from an empty folder, had not ended when this was written. By then it had rebuilt the frozen base with the netlist-freeze checksums, made both 1.1 databases equal to run search-4's byte for byte, and signed off the 1.0 pair again (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in the clone).
 
 | item | 1.1 base (909 ps) | 1.1 speed grade (877 ps) |
 |---|---|---|
