@@ -19,7 +19,7 @@ Run release-1.1, `make signoff` of all four revisions in a clean clone of commit
 | bench on the patched RTL | 12 runs, 16 of 16 items pass (run search-4; 13.5 s of simulation at commit fcdfcd3) | the same |
 | bench on the final netlist | 24 of 24 items (run search-4) | 24 of 24 items (run search-4) |
 | mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason | the same |
-| frozen base rebuilt | run search-1 and the stopped clean run of fc89112: final.v and final.odb have the netlist-freeze checksums | |
+| frozen base rebuilt | runs search-1, the stopped clean run of fc89112 and run release-1.1: final.v and final.odb have the netlist-freeze checksums | |
 | functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, proved equal to the new synthesis on 3,895 endpoints (run search-patch) | the base's patch, then the Vt-swap round: 33 cells to SLVT |
 | setup in func at SS, TT, FF | +21.1, +233.0, +288.4 ps | +18.3, +214.0, +270.4 ps |
 | hold at SS, TT, FF | +27.3, +15.7, +9.4 ps | the same |
