@@ -198,15 +198,24 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - n/a
      - as freeze
-   * - release-1.1
+   * - release-1.1 (clean clone of 3d6bd91, stopped)
      - 2047ab9 (1.1 patch)
-     - make signoff of all four revisions in a clean clone of 3d6bd91; not ended when written: 1.0 pair SIGNOFF PASS again, both 1.1 databases equal to search-4's byte for byte
+     - make signoff of all four revisions; 1.0 pair SIGNOFF PASS again, both 1.1 databases equal to search-4's byte for byte; stopped at 00:12 UTC with the machine's other jobs during the 1.1 sign-offs, no verdict for them
      - as search-4
      - 0
      - as search-4
      - n/a
      - as search-4
      - as search-4
+   * - release-1.1b
+     - 2047ab9 (1.1 patch)
+     - make signoff of all four revisions in a clean clone of 215526c; not ended when written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as freeze
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1), `the release 1.1 patch <search-patch.rst>`_ (search-patch) and `the routing of release 1.1's patch <search-route.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``.
 

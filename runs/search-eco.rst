@@ -337,8 +337,8 @@ The four-state reset check passed on the patched RTL and on each final netlist. 
 
 ``make views`` then wrote the hand-off views of all four revisions in the development build, each corner's timing model in a session of its own. The 1.1 base's abstract LEF equals the 1.0 base's byte for byte (sha256 f29722dec07ca04465fea5fd227bd36147b7014f1fe0df412cd757bf4d68590b), and the 1.1 speed grade's equals the 1.0 speed grade's (164aeec9d1e4d084e0be89a1c75c2e4736a3c7ea7a65d521f3f7c13df993a222). The two speed grades' abstract differs from the bases' only by the SLVT implant layers over the whole outline, which the SLVT cells bring. So the pins, their order and the obstructions that a top sees do not change in release 1.1.
 
-Run release-1.1 (not ended at the time of writing)
---------------------------------------------------
+Run release-1.1 (stopped before its end)
+----------------------------------------
 
 Run release-1.1 is ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` in a clean clone of commit 3d6bd91, from an empty build folder, started at 20:42 UTC. Later commits change records and documents only. What it had shown when this record was written:
 
@@ -348,4 +348,12 @@ Run release-1.1 is ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--recor
 - The 1.0 base's sign-off ended ``SIGNOFF PASS emt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, and all five of its own checks passed.
 - The 1.0 speed grade's sign-off ended ``SIGNOFF PASS emt_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``; its shift and SLVT checks had passed, and its idle-power check was running.
 
-Both 1.1 sign-offs with ``--record``, their own checks and the make's exit status were not yet known (23:57 UTC).
+- The 1.0 speed grade's idle-power check passed too, so all of its own checks passed.
+- Both 1.1 sign-offs with ``--record`` started at 23:57 and 00:03 UTC. Every group that had ended by 00:12 passed (size, placement, structure, design, equiv, grid, parasitics, electrical, corners, slack, crossings, frozen, lvs and rtl on both, and exceptions, constrained, clocks and sdc on the 1.1 base).
+
+The run's processes were stopped at about 00:12 UTC on 22 December, with every other job of the machine, while the 1.1 sign-offs ran. The make wrote no exit status and the 1.1 sign-offs gave no verdict, so this run is not the uninterrupted run that release 1.1 needs. The rows that its ``--record`` wrote for the 1.0 pair equal the committed ones.
+
+Run release-1.1b (not ended at the time of writing)
+---------------------------------------------------
+
+Run release-1.1b is the same command, ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``, in a clean clone of commit 215526c, from an empty build folder, with an empty HOME, started at 00:25 UTC on 22 December. Commits after 3d6bd91 change records and documents only.
