@@ -353,7 +353,19 @@ Run release-1.1 is ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--recor
 
 The run's processes were stopped at about 00:12 UTC on 22 December, with every other job of the machine, while the 1.1 sign-offs ran. The make wrote no exit status and the 1.1 sign-offs gave no verdict, so this run is not the uninterrupted run that release 1.1 needs. The rows that its ``--record`` wrote for the 1.0 pair equal the committed ones.
 
-Run release-1.1b (not ended at the time of writing)
+Run release-1.1b (lost with its machine)
+----------------------------------------
+
+Run release-1.1b is the same command, ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``, in a clean clone of commit 215526c, from an empty build folder, with an empty HOME, started at 00:25 UTC on 22 December. Commits after 3d6bd91 change records and documents only. What it had shown by 04:16 UTC:
+
+- Stage times in seconds: synth 110, floorplan 10, grid 113, scan 8, gplace 232, place 73, cts 290, groute 1,081, droute 5,427, eco 109, finish 201, so the frozen base's GDS came after 2 h 7 min. final.v and final.odb have the netlist-freeze checksums.
+- The 1.1 stages in seconds: search_sources 1, search_synth 143, search_patch 147, search_place 159, search_route 1,286 (0 router violations, 274 markers over the die and none on listed nets, 0 held nets changed, the rounds of run search-4), search_finish 296, search_wires 59, search_eco_round1 112 (33 cells swapped, SS setup at 877 ps from -10.9 to +18.3 ps), search_eco_finish 200, search_eco_wires 39.
+- Both 1.1 final databases and netlists equal run search-4's byte for byte; the SPEF files differ from search-4's only in the ``*DATE`` line. compare_wires found 210 nets that differ (101 added, 0 removed, 109 changed) of 54,137 regular and 2 special nets, none outside the list, for both 1.1 revisions.
+- Verdicts, with the lock compared (the locked limits were in reach of the clone this time): ``SIGNOFF PASS emt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with all five own checks passing (update gate +25.2 ps, insertion 354.7 ps); ``SIGNOFF PASS emt_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with its own checks passing; ``SIGNOFF PASS emt_search: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with floorplan, four-state reset, shift, SLVT and idle power passing; ``SIGNOFF PASS emt_eco_search: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with floorplan, four-state reset, shift and SLVT passing, while its idle-power check and gating report were still running.
+
+The machine that held the run was replaced at about 04:20 UTC, with its cache folder, before the make ended. The make's exit status, the last own checks of the 1.1 speed grade and the rows that ``--record`` wrote were not seen, so this run is not the uninterrupted run that release 1.1 needs either.
+
+Run release-1.1c (not ended at the time of writing)
 ---------------------------------------------------
 
-Run release-1.1b is the same command, ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``, in a clean clone of commit 215526c, from an empty build folder, with an empty HOME, started at 00:25 UTC on 22 December. Commits after 3d6bd91 change records and documents only.
+Run release-1.1c is the same command, ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``, in a clean clone of commit c8c494c on the new machine, from an empty build folder, with an empty HOME, started at 04:25 UTC on 22 December. Commits after 3d6bd91 change records and documents only.

@@ -10,7 +10,7 @@ Release 1.1 adds the SEARCH command (opcode 5), which finds where a key is store
 
 Release 1.1 is built through make but not yet signed off: the one uninterrupted `make signoff` of all four revisions from an empty folder has not ended. Its figures come from run search-4 (both 1.1 revisions made through make at eight threads in the development build, with the stage scripts of commit fc89112, on the frozen base of run search-1), from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from run search-patch, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
 
-Run release-1.1, `make signoff` of all four revisions in a clean clone of commit 3d6bd91 from an empty folder, rebuilt the frozen base with the netlist-freeze checksums, made both 1.1 databases equal to run search-4's byte for byte, and signed off the 1.0 pair again with every own check (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in the clone). Its processes were stopped at 00:12 UTC on 22 December, with the machine's other jobs, while the 1.1 sign-offs ran, so it gave no 1.1 verdict and no exit status. Run release-1.1b, the same make in a clean clone of commit 215526c, started at 00:25 UTC and had not ended when this was written.
+Run release-1.1, `make signoff` of all four revisions in a clean clone of commit 3d6bd91 from an empty folder, rebuilt the frozen base with the netlist-freeze checksums, made both 1.1 databases equal to run search-4's byte for byte, and signed off the 1.0 pair again with every own check (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in the clone). Its processes were stopped at 00:12 UTC on 22 December, with the machine's other jobs, while the 1.1 sign-offs ran, so it gave no 1.1 verdict and no exit status. Run release-1.1b, the same make in a clean clone of commit 215526c, gave SIGNOFF PASS for all four revisions (28, 29, 29 and 29 passed, the lock compared) with both 1.1 databases equal to run search-4's, but its machine was replaced at about 04:20 UTC before the 1.1 speed grade's idle-power check and gating report ended and before the make's exit status. Run release-1.1c, the same make in a clean clone of commit c8c494c, started at 04:25 UTC and had not ended when this was written.
 
 | item | 1.1 base (909 ps) | 1.1 speed grade (877 ps) |
 |---|---|---|
@@ -19,7 +19,7 @@ Run release-1.1, `make signoff` of all four revisions in a clean clone of commit
 | bench on the patched RTL | 12 runs, 16 of 16 items pass (run search-4; 13.5 s of simulation at commit fcdfcd3) | the same |
 | bench on the final netlist | 24 of 24 items (run search-4) | 24 of 24 items (run search-4) |
 | mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason | the same |
-| frozen base rebuilt | runs search-1, the stopped clean run of fc89112 and the stopped run release-1.1: final.v and final.odb have the netlist-freeze checksums | |
+| frozen base rebuilt | runs search-1, the stopped clean run of fc89112, the stopped run release-1.1 and the lost run release-1.1b: final.v and final.odb have the netlist-freeze checksums | |
 | functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, proved equal to the new synthesis on 3,895 endpoints (run search-patch) | the base's patch, then the Vt-swap round: 33 cells to SLVT |
 | setup in func at SS, TT, FF | +21.1, +233.0, +288.4 ps | +18.3, +214.0, +270.4 ps |
 | hold at SS, TT, FF | +27.3, +15.7, +9.4 ps | the same |
