@@ -3,7 +3,7 @@ Eridanus-EMT integration notes
 
 ``emt`` is a hard block of 258.768 x 216.0 um, placed sixteen times on the chip, four times in each ingress pipeline. Each instance takes keys from its pipeline's parser on the west edge and hands results to the action stage on the east edge. The register port, both clocks and both resets enter on the north edge, and the scan ports on the south edge. The block is hardened flat in ASAP7 with its nine SRAM macros inside and has no level below it. What is seen at its ports and registers is defined in the interface manual (*Eridanus-EMT interface*), and its structure in the specification (*Eridanus-EMT specification*).
 
-A figure that depends on a build names its run. Run freeze is the 1.10 GHz base, and run freeze, round 1 is the 1.14 GHz speed grade made from that database by the first ECO round. Every other figure is fixed by the flow or the constraints.
+A figure that depends on a build names its run. Run freeze is the 1.10 GHz base, and run freeze, round 1 is the 1.14 GHz speed grade made from that database by the first ECO round. Every other figure is fixed by the flow or the constraints. Release 1.1 adds SEARCH to both and so gives four databases: the release 1.0 base (``build/emt/final.odb``) and speed grade (``build/emt/eco/final.odb``), and the release 1.1 base (``build/emt/search/final.odb``) and speed grade (``build/emt/search/eco/final.odb``). Run release-1.1c made and signed off all four in one ``make signoff`` from a clean checkout; its release 1.0 base has the netlist-freeze checksums, its release 1.0 figures equal run freeze's, and the release 1.1 figures below are its own.
 
 Revisions
 ---------
@@ -47,7 +47,7 @@ Both revisions ship, the 1.14 GHz speed grade for the higher-bandwidth SKU. An i
 
 The speed grade keeps the base's outline, pins, power grid, macros, placement, clock tree and wires. ECO rounds may resize, swap threshold voltage, buffer or move standard cells, and round 1 only swaps cells to SLVT in place (33 of 52,373 cells in run freeze, round 1). The abstract, the pin order and the supply pins below therefore serve both revisions, while the netlist, the parasitics, the layout and the timing models are each revision's own.
 
-Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on their routed databases (*Eridanus-EMT interface*, Commands). Its base is made from the frozen base of release 1.0, and its speed grade from its base by the same Vt-swap round as in release 1.0. The outline, pins, power grid, macros, clock tree and flip-flops stay. Standard cells are added and resized, and only the nets whose pins changed are routed again, so the abstract and the pin order serve all four databases. Release 1.1 is not yet signed off, and its databases are not ready for integration.
+Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on their routed databases (*Eridanus-EMT interface*, Commands). Its base is made from the frozen base of release 1.0, and its speed grade from its base by the same Vt-swap round as in release 1.0. The outline, pins, power grid, macros, clock tree and flip-flops stay. Standard cells are added and resized, and only the nets whose pins changed are routed again, so the abstract and the pin order serve all four databases. Release 1.1 is signed off (run release-1.1c, tagged v1.1), and its two databases are ready for integration beside the two of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +75,8 @@ Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on thei
      - ``signoff/emt_search.toml``
      - ``signoff/emt_eco_search.toml``
    * - sign-off verdict
-     - not signed off; in run search-4, made in the development build, every check of the sign-off command passes but record (runs/search-eco.rst)
-     - not signed off; in run search-4 every check passes but record, with 49 cells resized against the frozen base (0.29%)
+     - run release-1.1c: SIGNOFF PASS (``signoff/emt_search.toml``), and again with ``--release``
+     - run release-1.1c: SIGNOFF PASS (``signoff/emt_eco_search.toml``), and again with ``--release``; 101 cells added and 49 resized against the frozen base (0.29%)
 
 Views
 -----

@@ -218,14 +218,14 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - as search-4
    * - release-1.1c
      - 2047ab9 (1.1 patch)
-     - make signoff of all four revisions in a clean clone of c8c494c; not ended when written
+     - make signoff of all four revisions in a clean clone of c8c494c, uninterrupted, exit status 0 in 2 h 23 min; frozen checksums; SIGNOFF PASS for all four with every own check; --release on both 1.1 configurations SIGNOFF PASS (30 passed each)
+     - +21.1 (1.1 base), +18.3 (1.1 speed grade, 877 ps)
+     - 0
+     - +9.4 (FF)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - as freeze
+     - 0 (router), 0 markers on listed nets; routing, DRC and LVS checks pass
+     - as freeze; base: 101 cells added, 16 resized; speed grade: 49 resized (0.29%); 210 nets rerouted, none outside the list
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch) and `the routing of release 1.1's patch <search-route.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch) and `the routing of release 1.1's patch <search-route.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
 
 From first-pass on, slack and hold are the sign-off command's, on the routed database with its own extraction, in each mode and corner alone; TNS is the sum of the failing endpoints' slack at SS in func.

@@ -365,7 +365,119 @@ Run release-1.1b is the same command, ``make signoff THREADS=8 SIGNOFF_JOBS=7 SI
 
 The machine that held the run was replaced at about 04:20 UTC, with its cache folder, before the make ended. The make's exit status, the last own checks of the 1.1 speed grade and the rows that ``--record`` wrote were not seen, so this run is not the uninterrupted run that release 1.1 needs either.
 
-Run release-1.1c (not ended at the time of writing)
----------------------------------------------------
+Run release-1.1c: the release run
+---------------------------------
 
-Run release-1.1c is the same command, ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``, in a clean clone of commit c8c494c on the new machine, from an empty build folder, with an empty HOME, started at 04:25 UTC on 22 December. Commits after 3d6bd91 change records and documents only.
+Run release-1.1c is ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` in a clean clone of commit c8c494c, from an empty build folder, with an empty HOME, on the machine that replaced the one of run release-1.1b. Commits after 3d6bd91 change records and documents only, so the flow, constraints, configurations, patch and RTL are those of commit 3d6bd91. It started at 04:25:09 UTC on 22 December and ended at 06:47:58 UTC (2 h 22 min 49 s) with exit status 0, uninterrupted. This machine is faster than the earlier ones: the same stages took about half the time.
+
+Stage times in seconds: synth 58, floorplan 6, grid 55, scan 5, gplace 105, place 40, cts 149, groute 507, droute 2,720, eco 72, finish 135, so the frozen base's GDS came after 1 h 4 min; then search_sources 0, search_synth 103, search_patch 85, search_place 119, search_route 746, search_finish 165, search_wires 29, search_eco_round1 69, search_eco_finish 121, search_eco_wires 23. The frozen base rebuilt has the netlist-freeze checksums:
+
+::
+
+   4b8c84f9a89d428421eca5419f13a74cce4a12c83ba35eed265d04c2e71159ed  build/emt/final.v
+   94eed0ed356bee0ecf98834029c775cc747b1079b474eb7cd6a0d7ed714a44e4  build/emt/final.odb
+
+The 1.1 databases of this run (not recorded in earlier runs, so not compared with them):
+
+::
+
+   a000e728736bd6b0f9d8df9f27b68f21e198197ab7c7abd171a45062019dd26e  build/emt/search/final.odb
+   18e16eedbe8885917037822b4ac554c97d5405dacfb69c5e0fc7bc4949b837b9  build/emt/search/final.v
+   083a10b4480d53b9864cf20c323d7334294b2f125f3ea7f2364665dc601f80f5  build/emt/search/eco/final.odb
+   eb03591ecdbf008ccf1c49eee508667fe6bdb288f47329dfa77b4347cf2a5004  build/emt/search/eco/final.v
+
+The patch report gives 12,373 endpoints compared and 216 changed in function, as in run search-patch. The route of the changed nets gave the rounds of runs search-3 and search-4:
+
+::
+
+   round 1: 211 nets routed, 0 obstructions, 0 router violations, 312 markers, 38 on listed nets
+   round 1: 35 listed line ends extended, 276 markers, 2 on listed nets
+   round 2: 2 nets routed, 2 obstructions, 0 router violations, 275 markers, 1 on listed nets
+   round 2: 1 listed line ends extended, 274 markers, 0 on listed nets
+   router violations in the last scratch route: 0
+   held nets whose wires differ from the input: 0
+   router check over the die: 274 markers, 0 of them on listed nets
+
+``scripts/compare_wires.py`` against the frozen base, for the 1.1 base and again for the 1.1 speed grade:
+
+::
+
+   nets compared: 54137 regular, 2 special
+   nets that differ: 210 (added 101, removed 0, changed 109)
+   nets that differ outside the allowed list: 0
+
+The Vt-swap round on the 1.1 base at 877 ps:
+
+::
+
+   round1 pass 1: 3 paths under 5.0 ps, 33 cells swapped, setup wns at SS 18.3 ps
+   round1 pass 2: 0 paths under 5.0 ps, 0 cells swapped, setup wns at SS 18.3 ps
+   cells swapped LVT to SLVT: 33 of 52474 standard cells (0.06%), 0 taken back for hold
+
+Sign-off figures of the four revisions in this run, in func (shift has the same hold), from each run's report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - revision
+     - setup at SS, TT, FF (ps)
+     - hold at SS, TT, FF (ps)
+   * - 1.0 base (909 ps)
+     - +20.9, +232.1, +289.7
+     - +24.9, +13.8, +9.3
+   * - 1.0 speed grade (877 ps)
+     - +33.9, +213.1, +271.7
+     - +24.9, +13.8, +9.3
+   * - 1.1 base (909 ps)
+     - +21.1, +233.0, +288.4
+     - +27.3, +15.7, +9.4
+   * - 1.1 speed grade (877 ps)
+     - +18.3, +214.0, +270.4
+     - +27.3, +15.7, +9.4
+
+The 1.0 figures are those of run freeze, and the 1.1 figures those of run search-4. The speed grades' ECO size is 0.063% (1.0) and 0.286% (1.1) of the frozen base's standard cells; workload power at TT 64.31, 65.93, 64.32 and 65.94 mW; static IR drop 0.90%, 0.93%, 0.90% and 0.93%.
+
+Verdicts (the locked limits were in reach of the clone, so the lock was compared; record is not applicable under ``--record``):
+
+::
+
+   SIGNOFF PASS emt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS emt_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS emt_search: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS emt_eco_search: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both 1.1 sign-offs passed bench (16 of 16 items, the patched RTL's SEARCH runs among them), gatesim (24 of 24 items on each final netlist), equiv (6 of 6), frozen (5 of 5), lvs, routing, drc and mutants (29 of 30 in all and 20 of 20 in control; the survivor is the counter SRAM's write enable stuck at 1, whose reason is given above). Own checks, all passing:
+
+::
+
+   1.0 base:                 pass check-floorplan, check-xreset, check-shift, check-slvt, check-idle
+   1.0 speed grade:          pass check-shift, check-slvt, check-idle
+   1.1 base:                 pass check-floorplan, check-xreset, check-shift, check-slvt, check-idle
+   1.1 speed grade:          pass check-floorplan, check-xreset, check-shift, check-slvt, check-idle
+   1.1 base shift PASS: 9417 flops in chains of 476 1277 1277 1277 1278 1277 1277 1278, polarity TIIITIIT (I inverted, T true), 2048 bits checked
+   1.1 base xreset PASS (rtl) and PASS (netlist): no control output unknown from the third edge of reset on
+   1.1 base slvt PASS: SLVT 0 of 52474 standard cells, 0.00%; 1.1 speed grade: 33 of 52474, 0.06%
+   1.1 base idle PASS: idle 1.136 mW over full load 14.399 mW is 7.9%; 1.1 speed grade: 1.168 of 14.431 mW, 8.1%
+
+The gating report at SS gives the update gate, the tightest root gate, +25.2 ps (1.0 base), +25.5 ps (1.1 base) and +58.2 ps (1.1 speed grade), and a mean register arrival of 354.7 ps on the frozen base and 354.9 ps on the 1.1 pair. The ``--record`` rows of the 1.1 configurations are in runs/signoff.csv; the rows of the 1.0 pair that it wrote equal the committed ones.
+
+After the make, ``signoff run signoff/emt_search.toml --release -j 7 -D build_dir=build/emt`` and the same with ``signoff/emt_eco_search.toml`` ran side by side in the same clone on the same build, against the rows just written (1,234 s and 1,221 s, exit status 0):
+
+::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS emt_search: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS emt_eco_search: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The routed layout of the 1.1 base and of the 1.1 speed grade (``final.png`` of each) equals ``search-3.png`` byte for byte.
+
+``make views THREADS=8`` then wrote the hand-off views of all four revisions in the same clone (998 s, exit status 0), each corner's timing model in a session of its own: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. The 1.1 base's abstract LEF equals the 1.0 base's byte for byte, and the 1.1 speed grade's equals the 1.0 speed grade's, with the checksums of run search-4:
+
+::
+
+   f29722dec07ca04465fea5fd227bd36147b7014f1fe0df412cd757bf4d68590b  build/emt/views/emt.lef
+   164aeec9d1e4d084e0be89a1c75c2e4736a3c7ea7a65d521f3f7c13df993a222  build/emt/eco/views/emt.lef
+   f29722dec07ca04465fea5fd227bd36147b7014f1fe0df412cd757bf4d68590b  build/emt/search/views/emt.lef
+   164aeec9d1e4d084e0be89a1c75c2e4736a3c7ea7a65d521f3f7c13df993a222  build/emt/search/eco/views/emt.lef

@@ -42,3 +42,46 @@ emt_eco,setup_slack_ns,0.033892
 emt_eco,synth_cells,49311
 emt_eco,timed_endpoints,43543
 emt_eco,wire_length_um,494705
+emt_eco_search,bench_cycles,5746
+emt_eco_search,bench_idle_end_ns,5500.1
+emt_eco_search,bench_idle_start_ns,4409.31
+emt_eco_search,bench_load_cycles,4242
+emt_eco_search,bench_load_end_ns,4144.5
+emt_eco_search,bench_load_start_ns,288.808
+emt_eco_search,bench_max_latency_cycles,5
+emt_eco_search,bench_stall_cycles_per_update,2
+emt_eco_search,cell_area_um2,7508.22
+emt_eco_search,core_area_um2,53861.6
+emt_eco_search,die_area_um2,55893.9
+emt_eco_search,eco_touched_pct,0.286407
+emt_eco_search,excepted_endpoints,3502
+emt_eco_search,exceptions,20
+emt_eco_search,hold_slack_ns,0.009362
+emt_eco_search,max_delays_ns,15.877
+emt_eco_search,period_ns,0.877
+emt_eco_search,power_mw,65.9429
+emt_eco_search,setup_slack_ns,0.0183
+emt_eco_search,synth_cells,49335
+emt_eco_search,timed_endpoints,43543
+emt_eco_search,wire_length_um,496785
+emt_search,bench_cycles,6291
+emt_search,bench_idle_end_ns,5500.1
+emt_search,bench_idle_start_ns,4409.31
+emt_search,bench_load_cycles,4242
+emt_search,bench_load_end_ns,4144.5
+emt_search,bench_load_start_ns,288.808
+emt_search,bench_max_latency_cycles,5
+emt_search,bench_stall_cycles_per_update,2
+emt_search,cell_area_um2,7508.22
+emt_search,core_area_um2,53861.6
+emt_search,die_area_um2,55893.9
+emt_search,excepted_endpoints,3502
+emt_search,exceptions,20
+emt_search,hold_slack_ns,0.009362
+emt_search,max_delays_ns,15.909
+emt_search,period_ns,0.909
+emt_search,power_mw,64.3216
+emt_search,setup_slack_ns,0.021086
+emt_search,synth_cells,49335
+emt_search,timed_endpoints,43543
+emt_search,wire_length_um,496785

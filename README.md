@@ -6,33 +6,33 @@ Release 1.1 adds the SEARCH command (opcode 5), which finds where a key is store
 
 ![routed layout, run freeze](runs/freeze.png)
 
-## Release 1.1: not signed off
+## Release 1.1: signed off
 
-Release 1.1 is built through make but not yet signed off: the one uninterrupted `make signoff` of all four revisions from an empty folder has not ended. Its figures come from run search-4 (both 1.1 revisions made through make at eight threads in the development build, with the stage scripts of commit fc89112, on the frozen base of run search-1), from run search-1 (a clean clone of commit 5bcedd9 at eight threads), from run search-patch, and from checks on the sources of commit fcdfcd3, each described in [runs/search-eco.rst](runs/search-eco.rst).
+Release 1.1 is signed off and tagged v1.1. Run release-1.1c, one uninterrupted `make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` of all four revisions from an empty folder in a clean clone of commit c8c494c, with an empty HOME, ended with exit status 0 after 2 h 23 min. It rebuilt the frozen base with the netlist-freeze checksums of final.v and final.odb, made both 1.1 revisions from it through make, and ended `SIGNOFF PASS emt: 28 passed`, `SIGNOFF PASS emt_eco: 29 passed`, `SIGNOFF PASS emt_search: 29 passed` and `SIGNOFF PASS emt_eco_search: 29 passed` (record not applicable under `--record`), with every own check of all four revisions passing. `signoff run --release` on the two 1.1 configurations in the same build then ended `SIGNOFF PASS emt_search: 30 passed` and `SIGNOFF PASS emt_eco_search: 30 passed`, the record check included. Commits after 3d6bd91 change records and documents only, so the flow, constraints, configurations and patch are those of the run. The 1.1 figures below come from run release-1.1c; where a row names run search-4 or run search-patch, the figure is the same in run release-1.1c or was not taken again there. Each run is described in [runs/search-eco.rst](runs/search-eco.rst).
 
-Run release-1.1, `make signoff` of all four revisions in a clean clone of commit 3d6bd91 from an empty folder, rebuilt the frozen base with the netlist-freeze checksums, made both 1.1 databases equal to run search-4's byte for byte, and signed off the 1.0 pair again with every own check (`SIGNOFF PASS emt: 27 passed`, `SIGNOFF PASS emt_eco: 28 passed`, lock and record not applicable in the clone). Its processes were stopped at 00:12 UTC on 22 December, with the machine's other jobs, while the 1.1 sign-offs ran, so it gave no 1.1 verdict and no exit status. Run release-1.1b, the same make in a clean clone of commit 215526c, gave SIGNOFF PASS for all four revisions (28, 29, 29 and 29 passed, the lock compared) with both 1.1 databases equal to run search-4's, but its machine was replaced at about 04:20 UTC before the 1.1 speed grade's idle-power check and gating report ended and before the make's exit status. Run release-1.1c, the same make in a clean clone of commit c8c494c, started at 04:25 UTC and had not ended when this was written.
+The earlier attempts at that run did not end: run release-1.1 (clean clone of 3d6bd91) was stopped with the machine's other jobs during the 1.1 sign-offs, and run release-1.1b (clean clone of 215526c) gave SIGNOFF PASS for all four revisions but was lost with its machine before the 1.1 speed grade's last own checks and the make's exit status.
 
 | item | 1.1 base (909 ps) | 1.1 speed grade (877 ps) |
 |---|---|---|
 | interface manual, specification, design review (S1, S2) | written for release 1.1 | the same |
 | RTL change | in `eco/search.patch`: the register block accepts opcode 5 with complete key staging, and the update engine decides FOUND or NOT_FOUND; no new state or flip-flop | the same |
-| bench on the patched RTL | 12 runs, 16 of 16 items pass (run search-4; 13.5 s of simulation at commit fcdfcd3) | the same |
-| bench on the final netlist | 24 of 24 items (run search-4) | 24 of 24 items (run search-4) |
-| mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason | the same |
-| frozen base rebuilt | runs search-1, the stopped clean run of fc89112, the stopped run release-1.1 and the lost run release-1.1b: final.v and final.odb have the netlist-freeze checksums | |
+| bench on the patched RTL | 12 runs, 16 of 16 items pass (run release-1.1c) | 16 of 16 (run release-1.1c) |
+| bench on the final netlist | 24 of 24 items (run release-1.1c) | 24 of 24 items (run release-1.1c) |
+| mutants on the patched RTL | 29 of 30 (96.7%) and 20 of 20 in control (100%), one survivor with its reason (run release-1.1c) | the same |
+| frozen base rebuilt | run release-1.1c (and runs search-1, the stopped clean run of fc89112, release-1.1 and release-1.1b before it): final.v and final.odb have the netlist-freeze checksums | |
 | functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, proved equal to the new synthesis on 3,895 endpoints (run search-patch) | the base's patch, then the Vt-swap round: 33 cells to SLVT |
-| setup in func at SS, TT, FF | +21.1, +233.0, +288.4 ps | +18.3, +214.0, +270.4 ps |
+| setup in func at SS, TT, FF (run release-1.1c) | +21.1, +233.0, +288.4 ps | +18.3, +214.0, +270.4 ps |
 | hold at SS, TT, FF | +27.3, +15.7, +9.4 ps | the same |
 | cells added, removed, resized, moved against the frozen base | 101 (96 of the patch, 5 repair buffers), 0, 16, 0 | 101, 0, 49, 0; ECO size 0.29% (limit 4%) |
 | nets rerouted | 211 listed, 210 with new wires; `scripts/compare_wires.py`: none outside the list, so every clock and untouched signal net keeps its frozen wires | the same wires |
 | routing, DRC, LVS | 0 router violations, 0 markers of the router's check on listed nets (274 over the die, 275 on the frozen base); the routing, DRC and LVS checks pass | the same |
-| workload power at TT, IR drop | 64.32 mW (49.67 mW SRAMs), 0.90% | 65.94 mW (50.59 mW SRAMs), 0.93% |
-| sign-off command (run search-4, development build) | every check passes but record, which fails without the 1.1 rows of runs/signoff.csv that `--record` writes: `SIGNOFF FAIL emt_search (not signed off): 29 passed; failed: record` | `SIGNOFF FAIL emt_eco_search (not signed off): 29 passed; failed: record` |
-| own checks (run search-4, after commit 3d6bd91) | floorplan, four-state reset on the patched RTL and netlist, scan shift through all 8 chains, SLVT 0%, idle power 7.9%: all pass; gating report: update gate +25.5 ps at SS | all pass: SLVT 0.06%, idle power 8.1%; update gate +58.2 ps |
-| views (`make views`, run search-4) | written; abstract LEF equal to the 1.0 base's byte for byte | written; abstract LEF equal to the 1.0 speed grade's |
-| one `make signoff` of four revisions from an empty folder, `--release`, v1.1 | not reached | not reached |
+| workload power at TT, IR drop (run release-1.1c; SRAM share from run search-4) | 64.32 mW (49.67 mW SRAMs), 0.90% | 65.94 mW (50.59 mW SRAMs), 0.93% |
+| sign-off command (run release-1.1c) | `SIGNOFF PASS emt_search: 29 passed` under `--record`; `--release`: `SIGNOFF PASS emt_search: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `SIGNOFF PASS emt_eco_search: 29 passed` under `--record`; `--release`: `SIGNOFF PASS emt_eco_search: 30 passed` |
+| own checks (run release-1.1c) | floorplan, four-state reset on the patched RTL and netlist, scan shift through all 8 chains, SLVT 0%, idle power 7.9%: all pass; gating report: update gate +25.5 ps at SS | all pass: SLVT 0.06%, idle power 8.1%; update gate +58.2 ps |
+| views (`make views`, run release-1.1c) | written; abstract LEF equal to the 1.0 base's byte for byte | written; abstract LEF equal to the 1.0 speed grade's |
+| one `make signoff` of four revisions from an empty folder, `--release`, v1.1 | run release-1.1c, exit status 0; `--release` passes; tagged v1.1 | the same |
 
-The routed layout of the 1.1 base is [runs/search-3.png](runs/search-3.png); run search-4's picture is the same file byte for byte.
+The routed layout of the 1.1 base is [runs/search-3.png](runs/search-3.png); the pictures of both 1.1 revisions in runs search-4 and release-1.1c are the same file byte for byte.
 
 Release 1.0 below is unchanged: its RTL, flow and databases are rebuilt by `make` exactly as at netlist freeze.
 
@@ -92,11 +92,11 @@ Closed:
 - the speed grade's round 1 (`eco/vt_swap.tcl`, 33 cells to SLVT), its record and per-round table (runs/speed-grade.rst);
 - the hand-off views of both revisions (`make views`), with timing models written without the input drivers, and the integration notes (doc/integration.rst);
 - the four-state reset check passes on the RTL and on the netlists; the router check's markers are explained (runs/router-markers.rst).
-- release 1.1 as make stages: the patch of RTL, model and bench, the keyed functional patch with its repair, the placement and route of the changed nets only with every other net's wires held, the wire comparison, and the Vt-swap round for the 1.1 speed grade; in run search-4 every check of the sign-off command passes on both 1.1 revisions but record (above).
+- release 1.1 as make stages: the patch of RTL, model and bench, the keyed functional patch with its repair, the placement and route of the changed nets only with every other net's wires held, the wire comparison, and the Vt-swap round for the 1.1 speed grade;
+- release 1.1 signed off: run release-1.1c, one uninterrupted `make signoff` of all four revisions from an empty folder (clean clone of c8c494c, exit status 0), SIGNOFF PASS for all four with every own check, the frozen checksums, 210 nets rerouted and none outside the list; `signoff run --release` on both 1.1 configurations passes (30 passed each), and the release is tagged v1.1.
 
 Open:
-- the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; signoff/pending, clock_insertion);
-- release 1.1: one uninterrupted `make signoff` of all four revisions from an empty folder, with the record of the 1.1 sign-offs (`--record`); `signoff run --release` on the 1.1 configurations; the tag v1.1. Run search-4 built and judged both 1.1 revisions through make in the development build, but not from a clean checkout.
+- the clock tree's insertion delay, 354.7 ps at SS against about 250 (260.9 ps at TT; 354.9 ps at SS on the 1.1 pair, whose tree is the frozen one, run release-1.1c; signoff/pending, clock_insertion).
 
 Known weaknesses:
 - The eco stage's incremental route does not route clean. On second-pass-eco's routed database (11 changed cells, eight threads, a trial run after third-pass) the router first stopped with DRT-1231 on a pin of a net that the ECO had not touched (net10558); the retry, with that net stripped too, rerouted 24 nets, the others keeping their wires going in, but ended with 243 violations, all between a rerouted net and another (the wires of the other nets were not compared before and after) (SS setup -1.3 ps, FF hold +5.1 ps). The stage now falls back to routing every signal net from its guides whenever a violation is left, as it did in second-pass-eco (0 violations in 34 minutes). That fallback has not run since it was added, because the stage had nothing to repair in runs third-pass, fourth-pass and freeze.
@@ -118,7 +118,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the script tests under tests/cases, the sign-off's lock, design, bench, coverage and mutant checks on the release 1.0 sources and again on the patched release 1.1 sources, the flow through global placement with its own checks (constraints read cleanly, no unconstrained endpoint, legal macros, connected supplies), the early sign-off on the placed database, and the floorplan check.
 
-The whole sign-off of both revisions, from a clean checkout (in run freeze at eight threads with seven sign-off jobs: 2 hours 32 minutes to the base's GDS, of which 1 hour 47 minutes detailed route with its reroutes, and 3 hours 41 minutes for the whole make, exit status 0):
+The whole sign-off of all four revisions, from a clean checkout (in run release-1.1c at eight threads with seven sign-off jobs: 1 hour 4 minutes to the frozen base's GDS, of which 45 minutes detailed route with its reroutes, and 2 hours 23 minutes for the whole make, exit status 0; run freeze, on a slower machine, took 2 hours 32 minutes to the base's GDS and 3 hours 41 minutes for the two release 1.0 revisions):
 
     make signoff
 
