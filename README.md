@@ -53,7 +53,7 @@ The flow runs the same at a pinned thread count: runs fourth-pass and freeze (bo
 
 ### Targets and results
 
-Figures come from run freeze (commit e320bec, eight threads), described in [runs/freeze.rst](runs/freeze.rst), with the older runs in [runs/index.rst](runs/index.rst) and the speed grade's rounds in [runs/speed-grade.rst](runs/speed-grade.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. A clean clone of commit e372b6e ran `.ci/run` with an empty HOME: 5 passed, 0 failed in 14 min 57 s, with the script tests and the release 1.1 sources' bench, coverage and mutants, while a flow run shared the machine (e31bb91: the same in 13 min 38 s; e737081 before them: 4 passed in 15 minutes).
+Figures come from run freeze (commit e320bec, eight threads), described in [runs/freeze.rst](runs/freeze.rst), with the older runs in [runs/index.rst](runs/index.rst) and the speed grade's rounds in [runs/speed-grade.rst](runs/speed-grade.rst). Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. A clean clone of commit 932edec, which holds the release 1.1 records, ran `.ci/run` with an empty HOME on the machine of run release-1.1c: 5 passed, 0 failed in 8 min 26 s. Before it, a clean clone of commit e372b6e ran `.ci/run` with an empty HOME: 5 passed, 0 failed in 14 min 57 s, with the script tests and the release 1.1 sources' bench, coverage and mutants, while a flow run shared the machine (e31bb91: the same in 13 min 38 s; e737081 before them: 4 passed in 15 minutes).
 
 | target | specification | 1.10 GHz base | 1.14 GHz speed grade |
 |---|---|---|---|
