@@ -436,7 +436,7 @@ Sign-off figures of the four revisions in this run, in func (shift has the same 
      - +18.3, +214.0, +270.4
      - +27.3, +15.7, +9.4
 
-The 1.0 figures are those of run freeze, and the 1.1 figures those of run search-4. The speed grades' ECO size is 0.063% (1.0) and 0.286% (1.1) of the frozen base's standard cells; workload power at TT 64.31, 65.93, 64.32 and 65.94 mW; static IR drop 0.90%, 0.93%, 0.90% and 0.93%.
+The 1.0 figures equal run freeze's, and the 1.1 figures equal run search-4's. The speed grades' ECO size is 0.063% (1.0) and 0.286% (1.1) of the frozen base's standard cells; workload power at TT 64.31, 65.93, 64.32 and 65.94 mW; static IR drop 0.90%, 0.93%, 0.90% and 0.93%.
 
 Verdicts (the locked limits were in reach of the clone, so the lock was compared; record is not applicable under ``--record``):
 

@@ -22,10 +22,10 @@ The earlier attempts at that run did not end: run release-1.1 (clean clone of 3d
 | frozen base rebuilt | run release-1.1c (and runs search-1, the stopped clean run of fc89112, release-1.1 and release-1.1b before it): final.v and final.odb have the netlist-freeze checksums | |
 | functional patch | keyed to the opcode decode: 216 endpoints changed, 19 keyed nets, 96 cells added and none removed, proved equal to the new synthesis on 3,895 endpoints (run search-patch) | the base's patch, then the Vt-swap round: 33 cells to SLVT |
 | setup in func at SS, TT, FF (run release-1.1c) | +21.1, +233.0, +288.4 ps | +18.3, +214.0, +270.4 ps |
-| hold at SS, TT, FF | +27.3, +15.7, +9.4 ps | the same |
-| cells added, removed, resized, moved against the frozen base | 101 (96 of the patch, 5 repair buffers), 0, 16, 0 | 101, 0, 49, 0; ECO size 0.29% (limit 4%) |
-| nets rerouted | 211 listed, 210 with new wires; `scripts/compare_wires.py`: none outside the list, so every clock and untouched signal net keeps its frozen wires | the same wires |
-| routing, DRC, LVS | 0 router violations, 0 markers of the router's check on listed nets (274 over the die, 275 on the frozen base); the routing, DRC and LVS checks pass | the same |
+| hold at SS, TT, FF (run release-1.1c) | +27.3, +15.7, +9.4 ps | the same |
+| cells added, removed, resized, moved against the frozen base (run release-1.1c) | 101 (96 of the patch, 5 repair buffers), 0, 16, 0 | 101, 0, 49, 0; ECO size 0.29% (limit 4%) |
+| nets rerouted (run release-1.1c) | 211 listed, 210 with new wires; `scripts/compare_wires.py`: none outside the list, so every clock and untouched signal net keeps its frozen wires | the same wires |
+| routing, DRC, LVS (run release-1.1c; the frozen base's markers from run freeze) | 0 router violations, 0 markers of the router's check on listed nets (274 over the die, 275 on the frozen base); the routing, DRC and LVS checks pass | the same |
 | workload power at TT, IR drop (run release-1.1c; SRAM share from run search-4) | 64.32 mW (49.67 mW SRAMs), 0.90% | 65.94 mW (50.59 mW SRAMs), 0.93% |
 | sign-off command (run release-1.1c) | `SIGNOFF PASS emt_search: 29 passed` under `--record`; `--release`: `SIGNOFF PASS emt_search: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `SIGNOFF PASS emt_eco_search: 29 passed` under `--record`; `--release`: `SIGNOFF PASS emt_eco_search: 30 passed` |
 | own checks (run release-1.1c) | floorplan, four-state reset on the patched RTL and netlist, scan shift through all 8 chains, SLVT 0%, idle power 7.9%: all pass; gating report: update gate +25.5 ps at SS | all pass: SLVT 0.06%, idle power 8.1%; update gate +58.2 ps |
