@@ -1,7 +1,7 @@
 Eridanus-EMT specification
 ==========================
 
-``emt`` is the exact-match flow table of the switch's ingress pipeline. It takes a 104-bit flow key and an 8-bit tag from the parser, looks the key up in a main table and two backup tables, and hands the action stage a result (hit, table, action index and tag) five cycles later. The chip carries 16 instances, four per ingress pipeline. The core runs on core_clk at 1.10 GHz (909 ps), and at 1.14 GHz (877 ps) after the timing ECO. A register port on reg_clk (200 MHz, asynchronous to core_clk) inserts, deletes, moves and reads entries.
+``emt`` is the exact-match flow table of the switch's ingress pipeline. It takes a 104-bit flow key and an 8-bit tag from the parser, looks the key up in a main table and two backup tables, and hands the action stage a result (hit, table, action index and tag) five cycles later. The chip carries 16 instances, four per ingress pipeline. The core runs on core_clk at 1.10 GHz (909 ps), at 1.14 GHz (877 ps) in the speed grade made by timing ECO, and at 1.20 GHz (833 ps) in the second speed grade, made by timing ECO from the release 1.1 databases. A register port on reg_clk (200 MHz, asynchronous to core_clk) inserts, deletes, moves and reads entries.
 
 The block takes one key in every cycle in which key_ready is high. key_ready is low only in reset, during initialisation and in the key slots that update operations take. A command takes at most three key slots, within the requirements' limit of four cycles per update. Results leave in order, one for each accepted key, and cannot be stalled. The ports, registers, commands and their outcomes are defined in the interface manual (*Eridanus-EMT interface*), which this specification refers to rather than repeats.
 
@@ -17,7 +17,7 @@ Units and hierarchy
    * - level and top module
      - ``emt``, hardened flat as one level
    * - clocks
-     - core_clk (909 ps, 877 ps after the ECO) and reg_clk (5 ns)
+     - core_clk (909 ps, 877 ps and 833 ps in the speed grades) and reg_clk (5 ns)
    * - resets
      - core_rst_n and reg_rst_n, active low
    * - modes
@@ -515,57 +515,69 @@ Static drop must be at most 3% per rail (21 mV at 0.7 V) at the typical corner, 
 Timing budgets
 --------------
 
-Setup is judged at SS (0.63 V, 100 C), hold at SS and FF, and power and IR drop at TT. Setup uncertainty is 3% of the period (27 ps at 909 ps, 26 ps at 877 ps) and hold uncertainty is 8 ps. Input and output delays count from the mean clock arrival at the port registers. In shift mode each port has 3.0 ns in and out of the 10 ns period.
+Setup is judged at SS (0.63 V, 100 C), hold at SS and FF, and power and IR drop at TT. Setup uncertainty is 27.3 ps, which is 3% of the 909 ps period. The core_clk limit requires that figure of every revision, so the speed grades keep 27.3 ps where 3% would give 26.3 ps (877 ps) and 25.0 ps (833 ps). Hold uncertainty is 8 ps. Input and output delays count from the mean clock arrival at the port registers. In shift mode each port has 3.0 ns in and out of the 10 ns period.
 
 .. list-table:: Setup budgets in func at SS
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 28 10 10 10 42
 
    * - path
      - 909 ps
      - 877 ps
+     - 833 ps
      - derivation and estimate
    * - register to register
      - 882
-     - 851
+     - 850
+     - 806
      - period less uncertainty
    * - key port to key stage
      - 518
-     - 500
-     - input delay 40% (364 ps, 351 ps), input buffer, wire, setup
+     - 499
+     - 472
+     - input delay 40% (364 ps, 351 ps, 333.2 ps), input buffer, wire, setup
    * - key_ready to port
      - 518
-     - 500
+     - 499
+     - 472
      - output delay 40%
    * - result registers to port
      - 473
-     - 456
-     - output delay 45% (409 ps, 395 ps), clock to Q, output buffer
+     - 455
+     - 431
+     - output delay 45% (409 ps, 395 ps, 374.9 ps), clock to Q, output buffer
    * - key_valid to the key stage's leaf gate
      - 454
-     - 436
+     - 435
+     - 408
      - key budget less 64 ps ICG setup, and less the gate's lead over the key registers
    * - key stage to hash registers
      - 882
-     - 851
+     - 850
+     - 806
      - six XOR levels, 23 to 48 loads per key bit
    * - hash registers to filter hit
      - 882
-     - 851
+     - 850
+     - 806
      - decode, 1,536-to-1 mux, AND
    * - hash registers to main macro pins
      - 782
-     - 751
+     - 750
+     - 706
      - less the 50 ps early macro clock and the 50 ps macro setup
    * - main macro read and compare
      - 932
-     - 901
-     - with the 50 ps early macro clock, 240 ps read, 100 ps wire and 180 ps compare leave 412 ps (381 ps)
+     - 900
+     - 856
+     - with the 50 ps early macro clock, 240 ps read, 100 ps wire and 180 ps compare leave 412 ps (380 ps, 336 ps)
    * - root gate enable
      - 568
-     - 537
+     - 536
+     - 492
      - less the 250 ps insertion delay and 64 ps ICG setup, at most four levels
    * - register port, in and out
+     - 2,350
      - 2,350
      - 2,350
      - 2.5 ns of the 5 ns reg_clk period, 150 ps uncertainty

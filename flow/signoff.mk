@@ -15,24 +15,27 @@ GATING_ENV ?=
 
 .PHONY: signoff signoff-only
 
-# All four revisions. The base's sign-off runs while the speed grade's round
-# and the release 1.1 ECO are made from it, and each release 1.1 sign-off
-# starts when its release 1.0 counterpart has ended, so that no more than
-# two sign-off runs share the machine.
+# All five revisions. The base's sign-off runs while the speed grade's round
+# and the release 1.1 ECOs are made from it, and each later sign-off starts
+# when an earlier one has ended, so that no more than two sign-off runs
+# share the machine.
 signoff: finish
-	@mkdir -p $(SIGNOFF_OUT)-own $(ECO_SIGNOFF_OUT)-own $(SEARCH_SIGNOFF_OUT)-own $(SEARCH_ECO_SIGNOFF_OUT)-own; \
+	@mkdir -p $(SIGNOFF_OUT)-own $(ECO_SIGNOFF_OUT)-own $(SEARCH_SIGNOFF_OUT)-own $(SEARCH_ECO_SIGNOFF_OUT)-own $(FAST_SIGNOFF_OUT)-own; \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-only > $(SIGNOFF_OUT)-own/make.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco > $(ECO_SIGNOFF_OUT)-own/make.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory search-eco-wires || status=1; \
+	$(MAKE) --no-print-directory fast-estimate fast-wires || status=1; \
 	wait $$base || status=1; \
 	$(MAKE) --no-print-directory signoff-search > $(SEARCH_SIGNOFF_OUT)-own/make.log 2>&1 & search=$$!; \
 	wait $$eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-search > $(SEARCH_ECO_SIGNOFF_OUT)-own/make.log 2>&1 & search_eco=$$!; \
 	wait $$search || status=1; \
+	$(MAKE) --no-print-directory signoff-fast > $(FAST_SIGNOFF_OUT)-own/make.log 2>&1 & fast=$$!; \
 	wait $$search_eco || status=1; \
+	wait $$fast || status=1; \
 	for revision in base:$(SIGNOFF_OUT) speed-grade:$(ECO_SIGNOFF_OUT) release-1.1-base:$(SEARCH_SIGNOFF_OUT) \
-	  release-1.1-speed-grade:$(SEARCH_ECO_SIGNOFF_OUT); do \
+	  release-1.1-speed-grade:$(SEARCH_ECO_SIGNOFF_OUT) 1.20-GHz-speed-grade:$(FAST_SIGNOFF_OUT); do \
 	  echo "$${revision%%:*} revision:"; cat $${revision#*:}-own/make.log; \
 	done; \
 	exit $$status
