@@ -49,7 +49,8 @@ design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
   || fail "cannot read $design_json"
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json") \
   || fail "cannot read $design_json"
-period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json") \
+# a speed grade gives its own core_clk period, which the design description does not hold
+period_ns=${PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")} \
   || fail "cannot read $design_json"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module emt_power_record -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
