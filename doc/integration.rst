@@ -78,6 +78,29 @@ Release 1.1 adds SEARCH (opcode 5) to both revisions by a functional ECO on thei
      - run release-1.1c: SIGNOFF PASS (``signoff/emt_search.toml``), and again with ``--release``
      - run release-1.1c: SIGNOFF PASS (``signoff/emt_eco_search.toml``), and again with ``--release``; 101 cells added and 49 resized against the frozen base (0.29%)
 
+Release 1.2 adds a fifth database, the 1.20 GHz speed grade, for the next speed bin of the higher-bandwidth SKU. It is made from the release 1.1 base by timing ECO at 833 ps, so it holds SEARCH, and its round only swaps logic cells to SLVT in place. The outline, pins, power grid, macros, clock tree, placement and wires stay, so the abstract and the pin order serve all five databases. The three speed grades serve that SKU as follows: release 1.0 at 1.14 GHz, release 1.1 at 1.14 GHz with SEARCH, and release 1.2 at 1.20 GHz with SEARCH.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * -
+     - 1.20 GHz speed grade
+   * - core_clk period
+     - 833 ps, key ports and key_ready 333.2 ps, results 374.9 ps
+   * - made by
+     - ``make fast-finish``, ECO round 1 (``eco/vt_swap.tcl``) at 833 ps on the release 1.1 base database
+   * - database, netlist, parasitics, layout
+     - ``build/emt/search/fast/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+   * - hand-off views (``make views``)
+     - ``build/emt/search/fast/views``
+   * - constraints
+     - ``flow/constraints/emt_fast_func.sdc`` in func, ``flow/constraints/emt_shift.sdc`` in shift
+   * - sign-off configuration
+     - ``signoff/emt_fast_search.toml``
+   * - sign-off verdict
+     - run fast-1: SIGNOFF PASS (``signoff/emt_fast_search.toml``), 101 cells added and 192 resized against the frozen base (0.56%); not yet in a run of all five revisions, and not yet with ``--release``
+
 Views
 -----
 

@@ -225,8 +225,17 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - 0 (router), 0 markers on listed nets; routing, DRC and LVS checks pass
      - as freeze; base: 101 cells added, 16 resized; speed grade: 49 resized (0.29%); 210 nets rerouted, none outside the list
+   * - fast-1
+     - 2047ab9 (1.1 patch)
+     - development build from an empty folder (base and 1.1 pair at their release checksums), the 1.20 GHz estimate, round 1 (Vt swap) and finish at commit 4a66521; SIGNOFF PASS with emt_fast_search.toml (29 passed) and every own check
+     - +7.9 (833 ps)
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 0 (router); routing, DRC and LVS checks pass
+     - as freeze; 101 cells added, 192 resized (0.56%), 196 of them SLVT swaps; 210 nets differ from the frozen base, all of them the 1.1 patch's
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch) and `the routing of release 1.1's patch <search-route.rst>`_. The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch), `the routing of release 1.1's patch <search-route.rst>`_ and `the 1.20 GHz speed grade <fast-speed-grade.rst>`_ (fast-1). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
 
 The sign-off figures, open work and known weaknesses of releases 1.0 and 1.1 are gathered in `the history of releases 1.0 and 1.1 <history.rst>`_.
 

@@ -8,23 +8,23 @@ Eridanus-EMT (`emt`) is the exact-match flow table of the switch's ingress pipel
 
 | figure | specification | 1.0 base | 1.0 speed grade | 1.1 base | 1.1 speed grade | 1.20 GHz speed grade |
 |---|---|---|---|---|---|---|
-| run | | freeze | freeze, round 1 | release-1.1c | release-1.1c | not yet run |
+| run | | freeze | freeze, round 1 | release-1.1c | release-1.1c | fast-1 |
 | core_clk period | per revision | 909 ps | 877 ps | 909 ps | 877 ps | 833 ps |
-| setup WNS, SS | no violation | +20.9 ps | +33.9 ps | +21.1 ps | +18.3 ps | pending |
-| setup WNS, TT | no violation | +232.1 ps | +213.1 ps | +233.0 ps | +214.0 ps | pending |
-| setup WNS, FF | no violation | +289.7 ps | +271.7 ps | +288.4 ps | +270.4 ps | pending |
-| hold WNS, SS | no violation | +24.9 ps | +24.9 ps | +27.3 ps | +27.3 ps | pending |
-| hold WNS, TT | no violation | +13.8 ps | +13.8 ps | +15.7 ps | +15.7 ps | pending |
-| hold WNS, FF | no violation | +9.3 ps | +9.3 ps | +9.4 ps | +9.4 ps | pending |
-| ECO size against the frozen base | at most 4% | | 0.063% (33 resized) | 101 added, 16 resized | 0.29% (101 added, 49 resized) | pending |
-| SLVT share | at most 25% | 0% | 0.06% | 0% | 0.06% | pending |
-| idle power share | at most 15% | 7.9% | 8.1% | 7.9% | 8.1% | pending |
-| static IR drop | at most 3% | 0.90% | 0.93% | 0.90% | 0.93% | pending |
-| clock insertion at SS | about 250 ps | 354.7 ps, missed | 354.7 ps, missed | 354.9 ps, missed | 354.9 ps, missed | pending |
-| DRC, LVS | pass | pass | pass | pass | pass | pending |
-| sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | pending |
+| setup WNS, SS | no violation | +20.9 ps | +33.9 ps | +21.1 ps | +18.3 ps | +7.9 ps |
+| setup WNS, TT | no violation | +232.1 ps | +213.1 ps | +233.0 ps | +214.0 ps | +187.8 ps |
+| setup WNS, FF | no violation | +289.7 ps | +271.7 ps | +288.4 ps | +270.4 ps | +246.5 ps |
+| hold WNS, SS | no violation | +24.9 ps | +24.9 ps | +27.3 ps | +27.3 ps | +27.3 ps |
+| hold WNS, TT | no violation | +13.8 ps | +13.8 ps | +15.7 ps | +15.7 ps | +15.7 ps |
+| hold WNS, FF | no violation | +9.3 ps | +9.3 ps | +9.4 ps | +9.4 ps | +9.4 ps |
+| ECO size against the frozen base | at most 4% | | 0.063% (33 resized) | 101 added, 16 resized | 0.29% (101 added, 49 resized) | 0.56% (101 added, 192 resized) |
+| SLVT share | at most 25% | 0% | 0.06% | 0% | 0.06% | 0.37% |
+| idle power share | at most 15% | 7.9% | 8.1% | 7.9% | 8.1% | 8.4% at 909 ps, not measured at 833 ps |
+| static IR drop | at most 3% | 0.90% | 0.93% | 0.90% | 0.93% | 0.97% |
+| clock insertion at SS | about 250 ps | 354.7 ps, missed | 354.7 ps, missed | 354.9 ps, missed | 354.9 ps, missed | 354.9 ps, missed |
+| DRC, LVS | pass | pass | pass | pass | pass | pass |
+| sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | PASS, run fast-1 only |
 
-Setup is given in func mode, and hold is the same in func and shift. Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The 1.0 columns come from run freeze (commit e320bec) and its ECO round 1, and the 1.1 columns from run release-1.1c (clean clone of commit c8c494c). The sign-off command passed 28, 29, 29 and 29 checks in the four revisions, and `signoff run --release` passed on each. The 1.20 GHz column will be filled in from its own runs. The full tables of both releases, with budgets, power and area, are in [runs/history.rst](runs/history.rst), and every run is listed in [runs/index.rst](runs/index.rst).
+Setup is given in func mode, and hold is the same in func and shift. Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The 1.0 columns come from run freeze (commit e320bec) and its ECO round 1, and the 1.1 columns from run release-1.1c (clean clone of commit c8c494c). The sign-off command passed 28, 29, 29 and 29 checks in the four revisions, and `signoff run --release` passed on each. The 1.20 GHz column comes from run fast-1, its sign-off on the development build at commit 6be898a (runs/fast-speed-grade.rst), and not yet from a run of all five revisions. The full tables of both releases, with budgets, power and area, are in [runs/history.rst](runs/history.rst), and every run is listed in [runs/index.rst](runs/index.rst).
 
 ## Status
 
@@ -36,7 +36,8 @@ Closed:
 - release 1.0 (run freeze) and release 1.1 (run release-1.1c), each passing `signoff run --release`
 
 Open:
-- release 1.2, a 1.20 GHz speed grade made by timing ECO on the release 1.1 databases, is in progress and has no figures yet
+- release 1.2, the 1.20 GHz speed grade made by timing ECO on the release 1.1 base: one Vt-swap round of 196 cells met 833 ps (+7.9 ps at SS) and gave SIGNOFF PASS with every own check in run fast-1, but the uninterrupted `make signoff` of all five revisions, `signoff run --release` and the v1.2 tag are still to come
+- idle power of the 1.20 GHz speed grade with the workload at 833 ps, whose netlist replay fails (signoff/pending, idle_power)
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 ps (354.9 ps on the 1.1 pair, whose tree is the frozen one), listed in signoff/pending as clock_insertion
 
 ## Known weaknesses
