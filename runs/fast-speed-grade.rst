@@ -155,4 +155,6 @@ The project's own checks, run by the same make on this database (the sign-off co
 
 The gating report reads the update gate's enable at +13.7 ps at SS and core_clk's mean register arrival at 354.9 ps, the frozen tree's figure. The idle-power check in this run took the workload at the design description's 909 ps, since the make that ran it had started before the check learned the speed grade's period. The same check with the workload at 833 ps (``IDLE_PERIOD_NS=0.833``, which ``make signoff`` now passes) stopped in its netlist replay, where 7 of 7445 output samples differ from the RTL run near a reg_clk edge 11 ps ahead of a core_clk edge. The idle share at 833 ps is therefore not measured, and the miss is listed in signoff/pending under idle_power.
 
+No layout picture of fast-1 is committed, since the finish stage's picture is 2.4 MB and the round moved no cell and changed no wire of the 1.1 base, whose picture is ``search-3.png``.
+
 What was not done. The five revisions have not yet been signed off together in one uninterrupted ``make signoff`` from an empty folder, and ``signoff run --release`` has not run on ``signoff/emt_fast_search.toml``. The sign-off above ran on the development build, whose release 1.0 and 1.1 stages were made by a different make command (at the same thread count, and with the same checksums).
