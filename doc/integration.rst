@@ -99,7 +99,7 @@ Release 1.2 adds a fifth database, the 1.20 GHz speed grade, for the next speed 
    * - sign-off configuration
      - ``signoff/emt_fast_search.toml``
    * - sign-off verdict
-     - run fast-1: SIGNOFF PASS (``signoff/emt_fast_search.toml``), 101 cells added and 192 resized against the frozen base (0.56%); not yet in a run of all five revisions, and not yet with ``--release``
+     - run fast-1: SIGNOFF PASS (``signoff/emt_fast_search.toml``), 101 cells added and 192 resized against the frozen base (0.56%); and again with ``--release``; not yet in a run of all five revisions
 
 Views
 -----

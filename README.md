@@ -22,7 +22,7 @@ Eridanus-EMT (`emt`) is the exact-match flow table of the switch's ingress pipel
 | static IR drop | at most 3% | 0.90% | 0.93% | 0.90% | 0.93% | 0.97% |
 | clock insertion at SS | about 250 ps | 354.7 ps, missed | 354.7 ps, missed | 354.9 ps, missed | 354.9 ps, missed | 354.9 ps, missed |
 | DRC, LVS | pass | pass | pass | pass | pass | pass |
-| sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | PASS, run fast-1 only |
+| sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | PASS, run fast-1 only, and with `--release` |
 
 Setup is given in func mode, and hold is the same in func and shift. Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The 1.0 columns come from run freeze (commit e320bec) and its ECO round 1, and the 1.1 columns from run release-1.1c (clean clone of commit c8c494c). The sign-off command passed 28, 29, 29 and 29 checks in the four revisions, and `signoff run --release` passed on each. The 1.20 GHz column comes from run fast-1, its sign-off on the development build at commit 4a66521 (runs/fast-speed-grade.rst), and not yet from a run of all five revisions. The full tables of both releases, with budgets, power and area, are in [runs/history.rst](runs/history.rst), and every run is listed in [runs/index.rst](runs/index.rst).
 
@@ -36,7 +36,7 @@ Closed:
 - release 1.0 (run freeze) and release 1.1 (run release-1.1c), each passing `signoff run --release`
 
 Open:
-- release 1.2, the 1.20 GHz speed grade made by timing ECO on the release 1.1 base: one Vt-swap round of 196 cells met 833 ps (+7.9 ps at SS) and gave SIGNOFF PASS with every own check in run fast-1, but the uninterrupted `make signoff` of all five revisions, `signoff run --release` and the v1.2 tag are still to come
+- release 1.2, the 1.20 GHz speed grade made by timing ECO on the release 1.1 base: one Vt-swap round of 196 cells met 833 ps (+7.9 ps at SS) and gave SIGNOFF PASS with every own check in run fast-1, and `signoff run --release` passed on it, but the uninterrupted `make signoff` of all five revisions and the v1.2 tag are still to come
 - idle power of the 1.20 GHz speed grade with the workload at 833 ps, whose netlist replay fails (signoff/pending, idle_power)
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 ps (354.9 ps on the 1.1 pair, whose tree is the frozen one), listed in signoff/pending as clock_insertion
 
