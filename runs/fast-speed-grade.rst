@@ -160,3 +160,5 @@ No layout picture of fast-1 is committed, since the finish stage's picture is 2.
 ``signoff run signoff/emt_fast_search.toml --release -j 6 -D build_dir=build/emt`` then ran on the same build against the rows just written (17:54 to 18:16 UTC) and ended ``SIGNOFF PASS emt_fast_search: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its record check passing 24 of 24 items.
 
 What was not done. The five revisions have not yet been signed off together in one uninterrupted ``make signoff`` from an empty folder, so release 1.2 is not tagged. The sign-off above ran on the development build, whose release 1.0 and 1.1 stages were made by a different make command (at the same thread count, and with the same checksums).
+
+A CI trial of commit c59e347 (clean clone, empty HOME, `.ci/run`) gave 5 passed, 0 failed in 407 s.
