@@ -6,7 +6,7 @@ FINAL_DB ?= $(BUILD_DIR)/final.odb
 FINAL_SPEF ?= $(BUILD_DIR)/final.spef
 SCAN_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
 IDLE_SDC ?= $(FUNC_SDC)
-# the workload's core_clk period in ns, empty for the design description's
+# the workload's core_clk period in ns, empty for the one that IDLE_SDC sets
 IDLE_PERIOD_NS ?=
 
 # the specification's limits

@@ -4,7 +4,7 @@ FAST_SDC = flow/constraints/emt_fast_func.sdc
 FAST_SIGNOFF_OUT ?= build/signoff-fast
 FAST_OWN_ARGS = CHECKS_DIR=build/checks-fast DESIGN_JSON=$(SEARCH_DIR)/design.json CHECK_STAGE= \
   CHECK_DB=$(FAST_DIR)/final.odb XRESET_NETLIST=$(FAST_DIR)/final.v \
-  FINAL_DB=$(FAST_DIR)/final.odb FINAL_SPEF=$(FAST_DIR)/final.spef IDLE_SDC=$(FAST_SDC) IDLE_PERIOD_NS=0.833
+  FINAL_DB=$(FAST_DIR)/final.odb FINAL_SPEF=$(FAST_DIR)/final.spef IDLE_SDC=$(FAST_SDC)
 
 .PHONY: fast-estimate fast-rounds fast-finish fast-wires fast-views signoff-fast signoff-fast-only
 

@@ -49,20 +49,48 @@ design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
   || fail "cannot read $design_json"
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json") \
   || fail "cannot read $design_json"
-# a speed grade gives its own core_clk period, which the design description does not hold
-period_ns=${PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")} \
-  || fail "cannot read $design_json"
+# The workload runs core_clk at the period of the constraints that the power analysis reads
+# ("set core_period" in ps), so that each speed grade is measured at its own clock.
+sdc_period_ns=$(python3 -c '
+import re, sys
+found = re.findall(r"^set core_period ([0-9]+)\s*$", open(sys.argv[1]).read(), re.M)
+print(int(found[0]) / 1000 if len(found) == 1 else "")' "$sdc_file") \
+  || fail "cannot read $sdc_file"
+[ -n "$sdc_period_ns" ] || fail "$sdc_file does not set core_period once"
+period_ns=${PERIOD_NS:-$sdc_period_ns}
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module emt_power_record -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   -Mdir "$work_dir/obj" -o emt_power_record $design_files $bench_files tests/power/emt_power_record.sv \
   tests/xcheck/ICGx2_ASAP7_75t_R.v "$work_dir/models/fakeram.v" > "$work_dir/build.log" 2>&1 \
   || fail "verilator stopped, see $work_dir/build.log"
+# The netlist replay compares every output sample with the RTL run, but its flop models carry a
+# clock-to-output delay (scripts/sim_models.py) that the RTL does not have. Where a reg_clk edge
+# falls within that delay of a core_clk edge, a flop's new value crosses the register port's
+# synchronizers one cycle later on the netlist than in the RTL, and the two runs part. The
+# workload therefore runs reg_clk at six core_clk periods (4.998 to 5.454 ns for 833 to 909 ps,
+# against the register port's 5 ns), with its edges a quarter core period after core_clk's,
+# which the bench starts at 200 ps. The bench's own runs keep the two clocks asynchronous.
+read -r reg_period_ns reg_phase_ns <<< "$(python3 -c '
+import sys
+period_ps = round(float(sys.argv[1]) * 1000)
+print(6 * period_ps / 1000, (200 + period_ps // 4) / 1000)' "$period_ns")" \
+  || fail "cannot derive the register clock from $period_ns ns"
+[ -n "$reg_phase_ns" ] || fail "cannot derive the register clock from $period_ns ns"
 timeout 3600 "$work_dir/obj/emt_power_record" $workload +period_ns=$period_ns \
+  +reg_period_ns=$reg_period_ns +reg_phase_ns=$reg_phase_ns \
   +record_file="$work_dir/workload.txt" > "$work_dir/workload.log" 2>&1 \
   || fail "the workload stopped with status $?, see $work_dir/workload.log"
 grep -q '^BENCH PASS' "$work_dir/workload.log" \
   && ! grep -q '^BENCH FAIL\|^BENCH ERROR\|%Error' "$work_dir/workload.log" \
   || fail "the workload does not pass, see $work_dir/workload.log"
+grep -q "^run .*, core_clk $period_ns[0-9]* ns, reg_clk $reg_period_ns[0-9]* ns from $reg_phase_ns[0-9]* ns\$" \
+  "$work_dir/workload.log" || fail "the workload did not take the clocks $period_ns and $reg_period_ns ns, see $work_dir/workload.log"
+clock_to_output_ps=$(cat "$work_dir/models/clock_to_output_ps") || fail "the models do not give their clock-to-output delay"
+python3 scripts/clock_spacing.py "$work_dir/workload.txt" "$clock_to_output_ps" > "$work_dir/clock_spacing.log" 2>&1
+spacing_status=$?
+grep '^clock spacing \(PASS\|FAIL\):' "$work_dir/clock_spacing.log" \
+  || fail "scripts/clock_spacing.py stopped with status $spacing_status, see $work_dir/clock_spacing.log"
+[ $spacing_status -eq 0 ] || fail "the replay needs the two clocks' edges further apart, see $work_dir/clock_spacing.log"
 
 windows=$(for name in $figure_names; do
   sed -n "s/^FIGURE $name \([0-9.]*\)\$/\1/p" "$work_dir/workload.log"
@@ -100,5 +128,5 @@ ODB_FILE=$odb_file SDC_FILE=$sdc_file PARASITICS=$parasitics LIMIT_PCT=$limit_pc
 status=$?
 verdict=$(grep '^idle \(PASS\|FAIL\):' "$work_dir/power.log")
 [ -n "$verdict" ] || fail "openroad stopped with status $status and no verdict, see $work_dir/power.log"
-echo "$verdict, windows $load_start to $load_end ns and $idle_start to $idle_end ns"
+echo "$verdict, windows $load_start to $load_end ns and $idle_start to $idle_end ns, core_clk $period_ns ns, reg_clk $reg_period_ns ns"
 [ $status -eq 0 ] && [ "${verdict#idle PASS}" != "$verdict" ]
