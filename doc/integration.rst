@@ -455,11 +455,11 @@ The figures below come from the testbench's sustained workload at TT with the ro
    * - leakage, SRAMs and standard cells
      - 1.21 mW (SRAMs 1.16 mW)
      - 1.21 mW (SRAMs 1.16 mW)
-   * - idle standard cells against full load
-     - 1.136 of 14.389 mW (7.9%)
-     - 1.168 of 14.421 mW (8.1%)
+   * - idle standard cells against full load (run release-1.2)
+     - 1.137 of 14.388 mW (7.9%)
+     - 1.169 of 14.906 mW (7.8%)
 
-The SRAMs' stated power is 3.0 mW for each of the seven 256x256 macros, 1.8 mW for the 256x128 and 1.0 mW for the 256x64, 23.8 mW in all. The sign-off command adds it to what the macros' typical-only views give (25.87 mW at 909 ps), so the SRAM figures are estimates. The idle figures count standard cells only, as the requirement does, and were measured by the project's idle check against its own full-load window. The SRAMs are disabled while idle, and their views give each a leakage of 0.129 mW.
+The SRAMs' stated power is 3.0 mW for each of the seven 256x256 macros, 1.8 mW for the 256x128 and 1.0 mW for the 256x64, 23.8 mW in all. The sign-off command adds it to what the macros' typical-only views give (25.87 mW at 909 ps), so the SRAM figures are estimates. The idle figures count standard cells only, as the requirement does, and were measured by the project's idle check against its own full-load window, with the workload at each revision's period and reg_clk at six core_clk periods. The 1.20 GHz speed grade gives 1.218 of 15.696 mW (7.8%) at 833 ps in the same run. The SRAMs are disabled while idle, and their views give each a leakage of 0.129 mW.
 
 Static IR drop
 --------------

@@ -162,3 +162,5 @@ No layout picture of fast-1 is committed, since the finish stage's picture is 2.
 What was not done. The five revisions have not yet been signed off together in one uninterrupted ``make signoff`` from an empty folder, so release 1.2 is not tagged. The sign-off above ran on the development build, whose release 1.0 and 1.1 stages were made by a different make command (at the same thread count, and with the same checksums).
 
 A CI trial of commit c59e347 (clean clone, empty HOME, `.ci/run`) gave 5 passed, 0 failed in 407 s.
+
+Later. Run release-1.2 (runs/release-1.2.rst) signed off all five revisions in one uninterrupted ``make signoff`` from an empty folder at commit 2ba4f49, with this revision's database at the checksums above and its sign-off figures equal to this run's. Its idle-power check, which since that commit takes the period from the revision's constraints and runs reg_clk at six core_clk periods, passed at 833 ps with 7.8% (1.218 of 15.696 mW), and the idle_power row is gone from signoff/pending.

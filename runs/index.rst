@@ -234,8 +234,17 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - 0 (router); routing, DRC and LVS checks pass
      - as freeze; 101 cells added, 192 resized (0.56%), 196 of them SLVT swaps; 210 nets differ from the frozen base, all of them the 1.1 patch's
+   * - release-1.2
+     - 587c51c, 2047ab9 (1.1 patch)
+     - make signoff of all five revisions in a clean clone of 2ba4f49, uninterrupted, exit status 0 in 2 h 40 min; every recorded checksum met; SIGNOFF PASS for all five with every own check, idle power at each revision's own period; runs/signoff.csv rewritten equal; --release on emt_fast_search.toml SIGNOFF PASS (30 passed)
+     - +20.9 (1.0 base), +33.9 (1.0 speed grade), +21.1 (1.1 base), +18.3 (1.1 speed grade), +7.9 (1.20 GHz)
+     - 0
+     - +9.3 (FF, 1.0), +9.4 (FF, 1.1 and 1.20 GHz)
+     - n/a
+     - as the runs that made each revision
+     - as those runs
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch), `the routing of release 1.1's patch <search-route.rst>`_ and `the 1.20 GHz speed grade <fast-speed-grade.rst>`_ (fast-1). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch), `the routing of release 1.1's patch <search-route.rst>`_ `the 1.20 GHz speed grade <fast-speed-grade.rst>`_ (fast-1) and `release 1.2 <release-1.2.rst>`_ (release-1.2). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
 
 The sign-off figures, open work and known weaknesses of releases 1.0 and 1.1 are gathered in `the history of releases 1.0 and 1.1 <history.rst>`_.
 

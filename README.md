@@ -18,27 +18,26 @@ Eridanus-EMT (`emt`) is the exact-match flow table of the switch's ingress pipel
 | hold WNS, FF | no violation | +9.3 ps | +9.3 ps | +9.4 ps | +9.4 ps | +9.4 ps |
 | ECO size against the frozen base | at most 4% | | 0.063% (33 resized) | 101 added, 16 resized | 0.29% (101 added, 49 resized) | 0.56% (101 added, 192 resized) |
 | SLVT share | at most 25% | 0% | 0.06% | 0% | 0.06% | 0.37% |
-| idle power share | at most 15% | 7.9% | 8.1% | 7.9% | 8.1% | 8.4% at 909 ps, not measured at 833 ps |
+| idle power share, release-1.2 | at most 15% | 7.9% | 7.8% | 7.9% | 7.8% | 7.8% |
 | static IR drop | at most 3% | 0.90% | 0.93% | 0.90% | 0.93% | 0.97% |
 | clock insertion at SS | about 250 ps | 354.7 ps, missed | 354.7 ps, missed | 354.9 ps, missed | 354.9 ps, missed | 354.9 ps, missed |
 | DRC, LVS | pass | pass | pass | pass | pass | pass |
-| sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | PASS, run fast-1 only, and with `--release` |
+| sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | PASS, v1.2 |
 
-Setup is given in func mode, and hold is the same in func and shift. Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The 1.0 columns come from run freeze (commit e320bec) and its ECO round 1, and the 1.1 columns from run release-1.1c (clean clone of commit c8c494c). The sign-off command passed 28, 29, 29 and 29 checks in the four revisions, and `signoff run --release` passed on each. The 1.20 GHz column comes from run fast-1, its sign-off on the development build at commit 4a66521 (runs/fast-speed-grade.rst), and not yet from a run of all five revisions. The full tables of both releases, with budgets, power and area, are in [runs/history.rst](runs/history.rst), and every run is listed in [runs/index.rst](runs/index.rst).
+Setup is given in func mode, and hold is the same in func and shift. Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. Each column's figures come from the run it names (runs/history.rst for releases 1.0 and 1.1, runs/fast-speed-grade.rst for fast-1), and run release-1.2, the sign-off of all five revisions from an empty folder at commit 2ba4f49, gave every one of them again: its sign-off rows (runs/signoff.csv) came out equal byte for byte. The idle shares are release-1.2's, each with the workload at the revision's own period. Every run is listed in [runs/index.rst](runs/index.rst).
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off and tagged v1.0 and v1.1. RTL freeze was at commit 587c51c and netlist freeze of the base at commit e320bec, whose flow made both release 1.0 revisions in run freeze. Run release-1.1c, one uninterrupted `make signoff` of all four revisions from an empty folder in a clean clone of commit c8c494c, rebuilt the frozen base with its checksums and gave SIGNOFF PASS for all four, with every own check passing. Commits after 3d6bd91 change records and documents only, so the flow, constraints, configurations and patch are those of the run.
+Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2. RTL freeze was at commit 587c51c and netlist freeze of the base at commit e320bec. Run release-1.2 (runs/release-1.2.rst), one uninterrupted `make signoff` of all five revisions from an empty folder in a clean clone of commit 2ba4f49, ended with exit status 0 after 2 h 40 min: every database with a recorded checksum came out at it, all five gave SIGNOFF PASS, and every own check passed. `signoff run --release` then passed on the 1.20 GHz speed grade, as it had on the four earlier revisions in their releases. Commits after 2ba4f49 change records and documents only.
 
 Closed:
 - specification, interface manual and design review (doc/), RTL, reference model and self-checking testbench
-- the flow from RTL to GDS in one command, the speed grade's Vt-swap round, and the hand-off views with the integration notes
-- release 1.0 (run freeze) and release 1.1 (run release-1.1c), each passing `signoff run --release`
+- the flow from RTL to GDS in one command, the speed grades' Vt-swap rounds, and the hand-off views with the integration notes
+- release 1.0 (run freeze), release 1.1 (run release-1.1c) and release 1.2 (runs fast-1 and release-1.2)
+- the idle-power check at each revision's own period, whose netlist replay at 833 ps had parted from the RTL run where the two clocks' edges met (runs/release-1.2.rst)
 
 Open:
-- release 1.2, the 1.20 GHz speed grade made by timing ECO on the release 1.1 base: one Vt-swap round of 196 cells met 833 ps (+7.9 ps at SS) and gave SIGNOFF PASS with every own check in run fast-1, and `signoff run --release` passed on it, but the uninterrupted `make signoff` of all five revisions and the v1.2 tag are still to come
-- idle power of the 1.20 GHz speed grade with the workload at 833 ps, whose netlist replay fails (signoff/pending, idle_power)
-- the clock tree's insertion delay, 354.7 ps at SS against about 250 ps (354.9 ps on the 1.1 pair, whose tree is the frozen one), listed in signoff/pending as clock_insertion
+- the clock tree's insertion delay, 354.7 ps at SS against about 250 ps (354.9 ps on the revisions of release 1.1 and 1.2, whose tree is the frozen one), listed in signoff/pending as clock_insertion
 
 ## Known weaknesses
 
@@ -49,10 +48,10 @@ Open:
 - The router's own check reports markers (275 in freeze) that neither the routing check nor the DRC deck reports. They are taken as tiling artefacts.
 - The DRC deck ran on 115 of the die's 572 windows, as the sign-off command chooses them.
 - Two mutants survive the release 1.0 bench, which is frozen with its RTL. The release 1.1 bench catches one of them.
-- Verilator fails with `--trace`, so the idle-power check replays a recorded stimulus on the netlist.
+- Verilator fails with `--trace`, so the idle-power check replays a recorded stimulus on the netlist in Icarus.
 - The SRAMs have a typical view only, so paths through them are estimates.
 - The speed grade's sign-off configuration repeats most of signoff/emt.toml, since included files cannot override one another.
-- The idle-power check of the 1.14 GHz speed grades ran the workload at the design description's 909 ps, not at 877 ps. At 833 ps its netlist replay differs from the RTL run in 7 of 7445 samples near a crossing where the two clocks' edges lie 11 ps apart (signoff/pending, idle_power).
+- In the idle-power workload reg_clk runs at six core_clk periods with a fixed phase, so that the netlist replay takes each crossing in the RTL's cycle. The register port is not asynchronous there; the bench's own runs keep it so.
 
 ## Building
 
@@ -62,7 +61,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the script tests under tests/cases, the sign-off's lock, design, bench, coverage and mutant checks on the release 1.0 sources and again on the patched release 1.1 sources, the flow through global placement with its own checks (constraints read cleanly, no unconstrained endpoint, legal macros, connected supplies), the early sign-off on the placed database, and the floorplan check.
 
-The whole sign-off of the four revisions of releases 1.0 and 1.1 from a clean checkout took 2 hours 23 minutes in run release-1.1c, at eight threads with seven sign-off jobs. Since release 1.2 it signs off all five revisions, and no such run of all five has been made yet:
+The whole sign-off of the five revisions from a clean checkout took 2 h 40 min in run release-1.2, at eight threads with seven sign-off jobs:
 
     make signoff
 
