@@ -77,3 +77,5 @@ Each replay passed with 7,442 output samples equal to the RTL run, and each cloc
 ``signoff run signoff/emt_fast_search.toml --release -j 7 -D build_dir=build/emt`` then ran on the same build against the rows just written, with the same empty HOME and PATH (22:23 to 22:39 UTC), and ended ``SIGNOFF PASS emt_fast_search: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its record check passing 24 of 24 items. The four earlier revisions passed ``--release`` in their own releases (runs freeze and release-1.1c) and were not run with it again.
 
 What was not done. ``make views`` did not run in this build; the views of the 1.20 GHz speed grade were written in run fast-1 from the database with the same checksum. No layout picture is committed for this run, since no revision's layout changed.
+
+A CI trial of commit ae88a21 (clean clone, empty HOME, `.ci/run`) gave 5 passed, 0 failed in 453 s, the clock-spacing script test passing its 9 cases.
