@@ -6,8 +6,6 @@ FINAL_DB ?= $(BUILD_DIR)/final.odb
 FINAL_SPEF ?= $(BUILD_DIR)/final.spef
 SCAN_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
 IDLE_SDC ?= $(FUNC_SDC)
-# the workload's core_clk period in ns, empty for the one that IDLE_SDC sets
-IDLE_PERIOD_NS ?=
 
 # the specification's limits
 SLVT_LIMIT_PCT := 25
@@ -36,4 +34,4 @@ check-slvt:
 	[ $$status -eq 0 ] && grep -q '^slvt PASS:' $(CHECKS_DIR)/slvt.log
 
 check-idle:
-	@CHECKS_DIR=$(CHECKS_DIR) LIMIT_PCT=$(IDLE_LIMIT_PCT) SDC_FILE=$(IDLE_SDC) PERIOD_NS=$(IDLE_PERIOD_NS) scripts/idle_power.sh $(FINAL_DB) $(FINAL_SPEF)
+	@CHECKS_DIR=$(CHECKS_DIR) LIMIT_PCT=$(IDLE_LIMIT_PCT) SDC_FILE=$(IDLE_SDC) scripts/idle_power.sh $(FINAL_DB) $(FINAL_SPEF)

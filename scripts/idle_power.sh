@@ -57,7 +57,7 @@ found = re.findall(r"^set core_period ([0-9]+)\s*$", open(sys.argv[1]).read(), r
 print(int(found[0]) / 1000 if len(found) == 1 else "")' "$sdc_file") \
   || fail "cannot read $sdc_file"
 [ -n "$sdc_period_ns" ] || fail "$sdc_file does not set core_period once"
-period_ns=${PERIOD_NS:-$sdc_period_ns}
+period_ns=$sdc_period_ns
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module emt_power_record -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   -Mdir "$work_dir/obj" -o emt_power_record $design_files $bench_files tests/power/emt_power_record.sv \

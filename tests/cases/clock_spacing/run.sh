@@ -1,28 +1,8 @@
 #!/usr/bin/env bash
 # scripts/clock_spacing.py on small workload records written here
-set -u
 here=$(cd "$(dirname "$0")" && pwd)
-spacing="python3 $here/../../../scripts/clock_spacing.py"
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
-passed=0
-failed=0
-
-# $1 name, $2 expected exit status, $3 pattern the output must hold, then the arguments
-check() {
-    local name=$1 expected=$2 pattern=$3
-    shift 3
-    $spacing "$@" > "$work/$name.log" 2>&1
-    local status=$?
-    if [ $status -eq "$expected" ] && grep -qE "$pattern" "$work/$name.log"; then
-        echo "pass: $name (exit $status)"
-        passed=$((passed + 1))
-    else
-        echo "FAIL: $name (exit $status, expected $expected and /$pattern/)"
-        cat "$work/$name.log"
-        failed=$((failed + 1))
-    fi
-}
+tool="python3 $here/../../../scripts/clock_spacing.py"
+source "$here/../harness.sh"
 
 # A record in the form of tests/power/emt_power_record.sv: core_clk toggles every 500 ps from
 # 200 ps, reg_clk every 3000 ps from REG_START ps, with an output line at each core_clk fall.
@@ -66,5 +46,4 @@ check reg_stopped 1 "FAIL: .* fewer than two edges of reg_clk" "$work/reg_stoppe
 check missing 1 "FAIL: cannot open " "$work/missing.txt" 20
 check limit_word 1 "FAIL: MIN_PS is not a whole number" "$work/spaced.txt" twenty
 
-echo "clock_spacing: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+finish "clock_spacing: "

@@ -1,28 +1,8 @@
 #!/usr/bin/env bash
 # scripts/compare_wires.py on a small DEF and edited copies of it
-set -u
 here=$(cd "$(dirname "$0")" && pwd)
-compare="python3 $here/../../../scripts/compare_wires.py"
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
-passed=0
-failed=0
-
-# $1 name, $2 expected exit status, $3 pattern the output must hold, then the arguments
-check() {
-    local name=$1 expected=$2 pattern=$3
-    shift 3
-    $compare "$@" > "$work/$name.log" 2>&1
-    local status=$?
-    if [ $status -eq "$expected" ] && grep -qE "$pattern" "$work/$name.log"; then
-        echo "pass: $name (exit $status)"
-        passed=$((passed + 1))
-    else
-        echo "FAIL: $name (exit $status, expected $expected and /$pattern/)"
-        cat "$work/$name.log"
-        failed=$((failed + 1))
-    fi
-}
+tool="python3 $here/../../../scripts/compare_wires.py"
+source "$here/../harness.sh"
 
 base=$here/wires.def
 
@@ -61,5 +41,4 @@ check dropped 1 "nets that differ: 2 .*changed 2" "$base" "$work/dropped.def"
 check broken 2 "compare_wires: " "$base" "$work/broken.def"
 check missing 2 "compare_wires: " "$base" "$work/none.def"
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+finish ""
