@@ -28,7 +28,7 @@ Setup is given in func mode, and hold is the same in func and shift. Timing is t
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2. RTL freeze was at commit 587c51c and netlist freeze of the base at commit e320bec. Run release-1.2 (runs/release-1.2.rst), one uninterrupted `make signoff` of all five revisions from an empty folder in a clean clone of commit 2ba4f49, ended with exit status 0 after 2 h 40 min: every database with a recorded checksum came out at it, all five gave SIGNOFF PASS, and every own check passed. `signoff run --release` then passed on the 1.20 GHz speed grade, as it had on the four earlier revisions in their releases. Commits after 2ba4f49 change records and documents only.
+Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2. RTL freeze was at commit 587c51c and netlist freeze of the base at commit e320bec. Run release-1.2 (runs/release-1.2.rst), one uninterrupted `make signoff` of all five revisions from an empty folder in a clean clone of commit 2ba4f49, ended with exit status 0 after 2 h 40 min: every database with a recorded checksum came out at it, all five gave SIGNOFF PASS, and every own check passed. `signoff run --release` then passed on the 1.20 GHz speed grade, as it had on the four earlier revisions in their releases. After 2ba4f49, commit ff4398a took an unused period override out of the idle-power check and gave the script tests one shared harness, and the idle check of the 1.20 GHz speed grade, run again at ff4398a on the same database, gave the same 1.218 of 15.696 mW; the other commits change records and documents only.
 
 Closed:
 - specification, interface manual and design review (doc/), RTL, reference model and self-checking testbench
