@@ -81,3 +81,4 @@ What was not done. ``make views`` did not run in this build; the views of the 1.
 A CI trial of commit ae88a21 (clean clone, empty HOME, `.ci/run`) gave 5 passed, 0 failed in 453 s, the clock-spacing script test passing its 9 cases.
 
 After the run, commit ff4398a removed the check's ``PERIOD_NS`` override, which no make target set any more, so the workload's period now comes only from the constraints, and moved the two script tests' check function into ``tests/cases/harness.sh``. ``make check-idle`` at ff4398a on the 1.20 GHz speed grade's database of this run (22:48 to 23:02 UTC) gave ``idle PASS: idle 1.218 mW over full load 15.696 mW is 7.8% (limit 15%)``, core_clk 0.833 ns and reg_clk 4.998 ns, with the closest edges 208 ps apart, as in the run. The other four revisions' idle checks were not run again at ff4398a.
+A CI trial of commit a653840, after the review commits, gave 5 passed, 0 failed in 415 s.
