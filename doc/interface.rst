@@ -65,7 +65,7 @@ Registers
 ========= =========== ====== ======================================================
 address   name        access contents
 ========= =========== ====== ======================================================
-0x0000    ID          RO     0x454D5401
+0x0000    ID          RO     0x454D5401, 0x454D5402 in the 1.3 metal revision
 0x0004    STATUS      RO     bit 0 READY, bit 1 BUSY, bits 7:4 CODE, bits 9:8 TABLE,
                              bits 15:12 WAY, bits 23:16 SET
 0x0010    KEY0        RW     key bits 31:0
@@ -130,12 +130,15 @@ code name        when                                         STATUS location
 5    READ_DONE   READ returned the entry into READBACK        the location read
 6    NOT_FOUND   DELETE, MOVE or SEARCH of a key that is not  0
                  stored
-7    FULL        INSERT found no free way in any table        0
+7    FULL        INSERT found no free way in any table        0 (the key's main set
+                                                              in the 1.3 metal revision)
 8    NO_ROOM     MOVE of a main entry, or with no free way    the stored entry
                  in a higher table
 9    ABORTED     see below                                    0
 10   FOUND       SEARCH found the key (release 1.1)           the entry
 ==== =========== ============================================ =====================
+
+In the 1.3 metal revision an INSERT that ends FULL reports the key's main-table set in STATUS.SET, with TABLE 0 and WAY 0, so that a driver can log which set overflowed. The low byte of ID is the layout revision: 0x01 in releases 1.0 to 1.2 and in the 1.3 base, and 0x02 in the 1.3 metal revision.
 
 A command ends ABORTED, at once and without reaching the core, when its opcode is 0, 6 or 7 (in release 1.0 also 5), when a staging register it needs has not been written since the last register reset, or when a READ names table 3 or a way that the table lacks (main has ways 0 to 11, A ways 0 and 1, B way 0). A command that the core had taken also ends ABORTED when a core reset cuts it short.
 

@@ -512,6 +512,62 @@ The standard-cell rows have follow-pin rails, and M5 (vertical) and M6 (horizont
 
 Static drop must be at most 3% per rail (21 mV at 0.7 V) at the typical corner, with the macros at 3.0 mW for each 256x256, 1.8 mW for the 256x128 and 1.0 mW for the 256x64 (23.8 mW in all, 34 mA at 0.7 V). The limit runs from the block's M8 supply pins to the cell and macro pins. The drop of the chip's grid above those pins adds to it and is budgeted at chip level.
 
+Spare cells
+-----------
+
+The 1.3 base carries spare cell groups, so that a later logic change can be made in the metal and via layers alone. The groups are added to the routed release 1.1 base as an all-layer change. They take free sites (fill and decap), no other cell moves, and only their tie nets are routed. A group holds combinational cells only, with every input tied low by its own TIELOx1 and every output open.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 16 10 22 22 30
+
+   * - kind
+     - count
+     - cell
+     - cell in an x2 group
+     - use
+   * - NAND2, NOR2
+     - 2 each
+     - NAND2x1, NOR2x1
+     - NAND2x2, NOR2x2
+     - decodes and general logic
+   * - INV
+     - 2
+     - INVx1
+     - INVx2
+     - polarity
+   * - AO21
+     - 1
+     - AO21x1
+     - AO21x2
+     - the keyed multiplexer of a changed endpoint
+   * - OA21, OAI21
+     - 1 each
+     - OA21x2, OAI21x1
+     - OA21x2, OAI21x1
+     - a term added to a held value of either polarity
+   * - AOI22, OAI22
+     - 1 each
+     - AOI22x1, OAI22x1
+     - AOI22x1, OAI22x1
+     - two-input multiplexers
+   * - XOR2
+     - 1
+     - XOR2x1
+     - XOR2x2
+     - a constant bit flipped under a condition
+   * - BUF
+     - 1
+     - BUFx2
+     - BUFx4
+     - a new load far from its driver
+
+The mix follows the changes that this block has needed. The release 1.1 patch used 101 cells, mostly NOR2 (18), AO21 (19), OAI21, OAI22 and AOI211 (8 each), INV (6) and NAND2, OA21, AOI21, AND2 and BUF (5 each). A change to a registered result, as in the 1.3 metal revision, needs an OA21 or OAI21 on each bit. A group has 13 cells and its tie cell. All cells are LVT, as is the logic.
+
+Groups are placed by a greedy cover of the logic cells (``scripts/spare_sites.py``). A candidate site lies on a 3 um grid, outside every macro's halo, with at least one logic cell within 4 um and 12 um of free row within 3 um. Sites are chosen until every logic cell lies within 20 um of one, and a chosen site whose cells the others cover too is dropped. Two more groups go beside the registers of each of the register side (u_host), the update engine (u_update) and the select (u_select), where late changes fall. A group whose logic within 8 um has less than 60 ps of setup slack at SS gets x2 cells. Each spare must have at least two free M2 tracks over every pin, so that a later change can reach it among the held wires. A spare without them is moved away by the legalizer. There are no spare flip-flops, because a spare flop would either add sinks to the frozen clock tree or be an unclocked register. A late change that needs new state therefore cannot be made in metal alone on this base.
+
+Spares and their tie cells are left out of the cell count that is compared with the planned size under `Size`_. ``make spare-report`` gives the spares by kind, each group's place, the largest distance from a logic cell to the nearest free spare of each kind, and each tie cell's fan-out. It fails where that distance, taken in x plus y between cell centres, exceeds 30 um for any kind, which is the 20 um of the cover along a diagonal and a few microns of legalization.
+
 Timing budgets
 --------------
 

@@ -15,17 +15,19 @@ GATING_ENV ?=
 
 .PHONY: signoff signoff-only
 
-# All five revisions. The base's sign-off runs while the speed grade's round
-# and the release 1.1 ECOs are made from it, and each later sign-off starts
-# when an earlier one has ended, so that no more than two sign-off runs
-# share the machine.
+# All seven revisions. The base's sign-off runs while the speed grade's round
+# and the later ECOs are made from it, and each later sign-off starts when an
+# earlier one has ended, so that no more than two sign-off runs share the
+# machine.
 signoff: finish
-	@mkdir -p $(SIGNOFF_OUT)-own $(ECO_SIGNOFF_OUT)-own $(SEARCH_SIGNOFF_OUT)-own $(SEARCH_ECO_SIGNOFF_OUT)-own $(FAST_SIGNOFF_OUT)-own; \
+	@mkdir -p $(SIGNOFF_OUT)-own $(ECO_SIGNOFF_OUT)-own $(SEARCH_SIGNOFF_OUT)-own $(SEARCH_ECO_SIGNOFF_OUT)-own \
+	  $(FAST_SIGNOFF_OUT)-own $(SPARE_SIGNOFF_OUT)-own $(METAL_SIGNOFF_OUT)-own; \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-only > $(SIGNOFF_OUT)-own/make.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco > $(ECO_SIGNOFF_OUT)-own/make.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory search-eco-wires || status=1; \
 	$(MAKE) --no-print-directory fast-estimate fast-wires || status=1; \
+	$(MAKE) --no-print-directory spare-wires spare-report spare-trial metal-wires || status=1; \
 	wait $$base || status=1; \
 	$(MAKE) --no-print-directory signoff-search > $(SEARCH_SIGNOFF_OUT)-own/make.log 2>&1 & search=$$!; \
 	wait $$eco || status=1; \
@@ -33,9 +35,14 @@ signoff: finish
 	wait $$search || status=1; \
 	$(MAKE) --no-print-directory signoff-fast > $(FAST_SIGNOFF_OUT)-own/make.log 2>&1 & fast=$$!; \
 	wait $$search_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-spare > $(SPARE_SIGNOFF_OUT)-own/make.log 2>&1 & spare=$$!; \
 	wait $$fast || status=1; \
+	$(MAKE) --no-print-directory signoff-metal > $(METAL_SIGNOFF_OUT)-own/make.log 2>&1 & metal=$$!; \
+	wait $$spare || status=1; \
+	wait $$metal || status=1; \
 	for revision in base:$(SIGNOFF_OUT) speed-grade:$(ECO_SIGNOFF_OUT) release-1.1-base:$(SEARCH_SIGNOFF_OUT) \
-	  release-1.1-speed-grade:$(SEARCH_ECO_SIGNOFF_OUT) 1.20-GHz-speed-grade:$(FAST_SIGNOFF_OUT); do \
+	  release-1.1-speed-grade:$(SEARCH_ECO_SIGNOFF_OUT) 1.20-GHz-speed-grade:$(FAST_SIGNOFF_OUT) \
+	  1.3-base:$(SPARE_SIGNOFF_OUT) 1.3-metal-revision:$(METAL_SIGNOFF_OUT); do \
 	  echo "$${revision%%:*} revision:"; cat $${revision#*:}-own/make.log; \
 	done; \
 	exit $$status

@@ -20,6 +20,9 @@ import subprocess
 import sys
 import tempfile
 
+# layers of every via read, for the summary of layers that differ
+VIA_LAYERS = {}
+
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
 SPECIAL_INLINE = {"SHAPE", "STYLE", "MASK"}
@@ -255,6 +258,7 @@ def read_wiring(path, lef_vias):
         text = channel.read()
     via_layers = dict(lef_vias)
     via_layers.update(def_via_layers(text))
+    VIA_LAYERS.update(via_layers)
     nets = {}
     for keyword, special in (("SPECIALNETS", True), ("NETS", False)):
         body = section(text, keyword)
@@ -342,6 +346,17 @@ def main():
                 print("    - %s" % (element,))
             for element in list(new)[:arguments.show]:
                 print("    + %s" % (element,))
+    layers = set()
+    for _, _, gone, new in differences:
+        for element in list(gone) + list(new):
+            if element[0] in ("rect", "polygon"):
+                layers.add(element[1])
+            elif element[0] == "via":
+                name = element[1] if len(element) == 4 else element[2]
+                layers.update(VIA_LAYERS.get(name, [name]))
+            else:
+                layers.add(element[2])
+    print("layers that differ: %s" % (" ".join(sorted(layers, key=lambda name: (int(re.sub(r"\D", "", name) or 0), name))) or "none"))
     print("nets that differ outside the allowed list: %d" % len(unexpected))
     return 1 if unexpected else 0
 
