@@ -1,7 +1,7 @@
 Eridanus-EMT design review
 ==========================
 
-Before design work began, the plan was given, with the requirements and the reference document (*A Low-Cost and High-Performance Virus Scanning Engine Using a Binary CAM Emulator and an MPU*), to engineers who had no part in it. Concrete cases were worked through it step by step, and only faults that a failing case could show were kept. The plan was then fixed, and the specification (*Eridanus-EMT specification*) and the interface manual (*Eridanus-EMT interface*) carry the fixes. Cases C1 to C3 were found in later work on the reset, command and clock-gating behaviour, and their fixes are in the same documents. Findings S1 and S2 come from the review of the SEARCH command of release 1.1.
+Before design work began, the plan was given, with the requirements and the reference document (*A Low-Cost and High-Performance Virus Scanning Engine Using a Binary CAM Emulator and an MPU*), to engineers who had no part in it. Concrete cases were worked through it step by step, and only faults that a failing case could show were kept. The plan was then fixed, and the specification (*Eridanus-EMT specification*) and the interface manual (*Eridanus-EMT interface*) carry the fixes. Cases C1 to C3 were found in later work on the reset, command and clock-gating behaviour, and their fixes are in the same documents. Findings S1 and S2 come from the review of the SEARCH command of release 1.1, and M1 to M4 from the review of the release 1.3 plan (spare cells and a first metal-only change) against the requirements, the RTL and the release 1.1 scripts.
 
 .. list-table::
    :header-rows: 1
@@ -97,4 +97,23 @@ Before design work began, the plan was given, with the requirements and the refe
      - The release 1.0 testbench and model require opcode 5 to end ABORTED, so on the release 1.1 RTL the bench fails, and the model would treat opcode 5 as READ.
      - The testbench and model changes belong to the same ECO patch as the RTL: SEARCH in the model's abort and apply rules, code 10, and opcodes 0, 6 and 7 aborted.
      - release 1.1 bench runs registers and search (opcodes 0, 6 and 7, and SEARCH with no staging and with each of KEY0 to KEY3 missing after a register reset, end ABORTED), on the patched RTL and on the final netlists of both release 1.1 revisions (gate simulation)
-
+   * - M1
+     - high
+     - The FULL location put into decision_set would lengthen the D path of done_set, which has about +50 ps at 909 ps from u_select.main_hit_e4. One spare AO21 and its wire use that up, so the metal revision would miss setup on spare cells alone.
+     - The term is added after the done registers (reported_set in the update engine), on the path into the completion registers, which has more than 400 ps of slack. On the netlist it is one OA21 or OAI21 on each bit, fed by a decode of done_code from four spares.
+     - the trial mapping of both changes onto the placed spares at SS with placement parasitics (``make spare-trial``), and the metal revision's setup at SS in its sign-off
+   * - M2
+     - medium
+     - The release 1.1 route stage destroys and routes again every net whose pins change. A net that only gains a pin, such as the ID decode, would be redrawn across all its loads, and its old wires on upper layers would count as changed masks.
+     - New wires of the metal revision are kept to M2 to M4. Branch-only routing is not implemented, so the nets that only gain a pin are routed again whole, and the layers of their removed wires are counted as changed.
+     - the metal revision's wire comparison against the 1.3 base and its list of layers that differ, and the frozen check's layer list in its sign-off
+   * - M3
+     - medium
+     - Spare cells were neither stated with their reason nor kept apart from the cell count that is compared with the planned size.
+     - The specification's section on spare cells gives the groups, the mix and its reason, and leaves spares and their tie cells out of the size comparison.
+     - the specification's spare section and the spare report (``make spare-report``)
+   * - M4
+     - low
+     - About 40 groups cannot place a group within 20 um of every logic cell, since the logic is spread over the middle band, four channels, the north-west region and the west column, with isolated buffers at the south edge.
+     - The group count follows from a greedy cover at 20 um (47 groups), with six more beside u_host, u_update and u_select.
+     - the spare report's largest distance from a logic cell to the nearest free spare of each kind, with a limit of 30 um in x plus y

@@ -9,6 +9,11 @@ set metal_input [file normalize [setting METAL_INPUT $build_dir/search/spare/fin
 set metal_edits [file normalize [setting METAL_EDITS $build_dir/search/spare/metal/edits.txt]]
 set metal_dir [file normalize [setting METAL_DIR $build_dir/search/spare/metal]]
 set metal_output [setting METAL_OUTPUT $metal_dir/patched.odb]
+# farthest a spare may lie from the driver of a net it joins, in um
+# 80% of the libraries' 320 ps slew limit, and the reach of a buffer from
+# the driver, in um
+set slew_limit [setting METAL_SLEW_PS 256]
+set buffer_reach [setting METAL_BUFFER_REACH 12]
 # a trial times the edits with placement parasitics and writes no database
 set trial [setting METAL_TRIAL 0]
 file mkdir $metal_dir/reports
@@ -52,6 +57,23 @@ proc net_named {name} {
     return $net
 }
 
+# the nearest free spare of a kind, taken out of the free list
+proc nearest_free {kind x y} {
+    if {![dict exists $::free $kind] || ![llength [dict get $::free $kind]]} { error "metal: no free $kind spare left" }
+    set best {}
+    set best_distance {}
+    foreach inst [dict get $::free $kind] {
+        lassign [$inst getLocation] sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
+    return $best
+}
+
 proc note_net {net} {
     if {$net ne "NULL"} { dict set ::changed [$net getName] 1 }
 }
@@ -78,6 +100,7 @@ set placed {}
 set channel [open $metal_edits]
 set edit_lines [split [string trim [read $channel]] "\n"]
 close $channel
+set joined {}
 foreach line $edit_lines {
     set words [split $line]
     switch [lindex $words 0] {
@@ -93,26 +116,19 @@ foreach line $edit_lines {
             }
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} { error "metal: no free $kind spare left" }
-            set best {}
-            set best_distance {}
-            foreach inst [dict get $free $kind] {
-                lassign [$inst getLocation] sx sy
-                set distance [expr {hypot($sx - $x, $sy - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $inst
-                    set best_distance $distance
-                }
-            }
-            dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-            dict set placed $label [list $best [expr {$best_distance / $dbu}]]
+            set best [nearest_free $kind $x $y]
+            lassign [$best getLocation] sx sy
+            dict set placed $label [list $best [expr {hypot($sx - $x, $sy - $y) / $dbu}]]
         }
         pin {
             lassign $words - label pin name
-            set iterm [[lindex [dict get $placed $label] 0] findITerm $pin]
+            set inst [lindex [dict get $placed $label] 0]
+            set iterm [$inst findITerm $pin]
             note_net [$iterm getNet]
             $iterm disconnect
             set net [net_named $name]
+
+            if {![string match metal_* $name]} { lappend joined [list $label $pin $name] }
             $iterm connect $net
             note_net $net
         }
@@ -140,6 +156,48 @@ foreach line $edit_lines {
         default { error "metal: cannot read '$line'" }
     }
 }
+
+# buffers on long branches
+# A spare that loads an existing net with too slow an edge (slew at its pin
+# above METAL_SLEW_PS with placement parasitics) takes the net through the
+# free buffer nearest the net's driver, if one lies within reach of it.
+# Buffers are few near any one driver, so the slowest pins are served first.
+estimate_parasitics -placement
+set slow {}
+foreach record $joined {
+    lassign $record label pin name
+    set inst [lindex [dict get $placed $label] 0]
+    set slew [get_property [get_pins [$inst getName]/$pin] slew_max]
+    if {$slew > $slew_limit} { lappend slow [list $slew $label $pin $name] }
+}
+set buffer_lines {}
+foreach record [lsort -real -decreasing -index 0 $slow] {
+    lassign $record slew label pin name
+    set net [net_named $name]
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    if {![llength [dict get $free buf]]} break
+    set buffer [nearest_free buf $dx $dy]
+    lassign [$buffer getLocation] bx by
+    set reach [expr {hypot($bx - $dx, $by - $dy) / $dbu}]
+    if {$reach > $buffer_reach} {
+        dict lappend free buf $buffer
+        lappend buffer_lines [format "  %s/%s: %.1f ps, no free buffer within %s um of the driver" $label $pin $slew $buffer_reach]
+        continue
+    }
+    note_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    set iterm [[lindex [dict get $placed $label] 0] findITerm $pin]
+    $iterm disconnect
+    set branch [net_named metal_${label}_$pin]
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    note_net $branch
+    dict set placed ${label}_${pin}_buffer [list $buffer $reach]
+    lappend buffer_lines [format "  %s/%s: %.1f ps, buffered by %s %.2f um from the driver" $label $pin $slew [$buffer getName] $reach]
+}
+puts "metal: [llength $slow] spare pins above $slew_limit ps"
+puts [join $buffer_lines "\n"]
 
 # each spare's inputs that no edit joined stay on the tie net
 set report_lines {}
@@ -193,6 +251,8 @@ close $channel
 set channel [open $metal_dir/reports/patched.txt w]
 puts $channel "spares used: [dict size $placed]"
 puts $channel [join $report_lines "\n"]
+puts $channel "spare pins above $slew_limit ps with placement parasitics: [llength $slow]"
+puts $channel [join $buffer_lines "\n"]
 puts $channel "nets whose pins changed: [dict size $changed], of them to route: [llength $route_nets]"
 foreach name [lsort [dict keys $changed]] { puts $channel "  $name" }
 close $channel

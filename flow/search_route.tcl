@@ -252,7 +252,7 @@ if {$route_step eq "scratch"} {
 
     # The held wires take most of the capacity that the global router sees,
     # so its overflow is expected and the detailed router decides.
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set_routing_layers -signal $min_routing_layer-[setting ROUTE_TOP_LAYER $max_routing_layer]
     global_route -allow_congestion -congestion_report_file $report_dir/${route_name}_congestion.rpt
 
     # A violation that the first iterations leave is mostly a new pin under

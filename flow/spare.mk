@@ -54,7 +54,7 @@ metal-eco: metal-patch
 	$(call run_stage,metal_eco,env METAL_INPUT=$(SPARE_DIR)/final.odb METAL_EDITS=$(METAL_DIR)/edits.txt METAL_DIR=$(METAL_DIR) $(RUN_OPENROAD) flow/metal.tcl,$(SPARE_DIR)/final.odb $(METAL_DIR)/edits.txt $(FUNC_SDC) $(SETUP) flow/metal.tcl,$(METAL_DIR)/patched.odb)
 
 metal-route: metal-eco
-	$(call run_stage,metal_route,env ROUTE_NAME=metal_route ROUTE_INPUT=$(METAL_DIR)/patched.odb ROUTE_NETS=$(METAL_DIR)/route_nets.txt ROUTE_OUTPUT=$(METAL_DIR)/routed.odb $(RUN_OPENROAD) flow/search_route.tcl,$(METAL_DIR)/patched.odb $(METAL_DIR)/route_nets.txt $(SETUP) flow/wire_shapes.tcl flow/search_route.tcl scripts/compare_wires.py,$(METAL_DIR)/routed.odb)
+	$(call run_stage,metal_route,env ROUTE_NAME=metal_route ROUTE_TOP_LAYER=M4 ROUTE_INPUT=$(METAL_DIR)/patched.odb ROUTE_NETS=$(METAL_DIR)/route_nets.txt ROUTE_OUTPUT=$(METAL_DIR)/routed.odb $(RUN_OPENROAD) flow/search_route.tcl,$(METAL_DIR)/patched.odb $(METAL_DIR)/route_nets.txt $(SETUP) flow/wire_shapes.tcl flow/search_route.tcl scripts/compare_wires.py,$(METAL_DIR)/routed.odb)
 
 metal-finish: metal-route
 	$(call run_stage,metal_finish,env FINISH_INPUT=$(METAL_DIR)/routed.odb FINISH_DIR=$(METAL_DIR) FINISH_REPORTS=$(METAL_DIR)/reports $(RUN_OPENROAD) flow/finish.tcl,$(METAL_DIR)/routed.odb $(SETUP) flow/finish.tcl,$(METAL_DIR)/final.gds)

@@ -6,7 +6,7 @@
 # routed again.
 set -u
 cd "$(dirname "$0")/.."
-attempts=${SPARE_ROUTE_ATTEMPTS:-3}
+attempts=${SPARE_ROUTE_ATTEMPTS:-5}
 avoid=$SPARE_DIR/avoid.txt
 report=${BUILD_DIR:-build/emt}/reports/spare_route.txt
 mkdir -p "$SPARE_DIR"

@@ -107,3 +107,25 @@ emt_search,setup_slack_ns,0.021086
 emt_search,synth_cells,49335
 emt_search,timed_endpoints,43543
 emt_search,wire_length_um,496785
+emt_spare_search,bench_cycles,6291
+emt_spare_search,bench_idle_end_ns,5500.1
+emt_spare_search,bench_idle_start_ns,4409.31
+emt_spare_search,bench_load_cycles,4242
+emt_spare_search,bench_load_end_ns,4144.5
+emt_spare_search,bench_load_start_ns,288.808
+emt_spare_search,bench_max_latency_cycles,5
+emt_spare_search,bench_stall_cycles_per_update,2
+emt_spare_search,cell_area_um2,7583.79
+emt_spare_search,core_area_um2,53861.6
+emt_spare_search,die_area_um2,55893.9
+emt_spare_search,eco_touched_pct,1.64016
+emt_spare_search,excepted_endpoints,3502
+emt_spare_search,exceptions,20
+emt_spare_search,hold_slack_ns,0.009361
+emt_spare_search,max_delays_ns,15.909
+emt_spare_search,period_ns,0.909
+emt_spare_search,power_mw,64.3235
+emt_spare_search,setup_slack_ns,0.021104
+emt_spare_search,synth_cells,49335
+emt_spare_search,timed_endpoints,43543
+emt_spare_search,wire_length_um,497346

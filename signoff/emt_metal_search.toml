@@ -93,6 +93,7 @@ to_ns = "$workload_to"
 [frozen]
 start = "$build_dir/search/spare/final.odb"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "placement"]
-# metal and via layers that the change leaves as they were
-layers = []
+# metal and via layers that the change leaves as they were: new wires stay on
+# M2 to M4, and the whole nets routed again had wires up to M6
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "the 1.3 metal revision changes only wires and vias of the 1.3 base: the FULL location and the ID are made on free spare cells, and every cell, the fill, the clock tree, pins and outline stay"
