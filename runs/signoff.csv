@@ -86,6 +86,27 @@ emt_fast_search,setup_slack_ns,0.007929
 emt_fast_search,synth_cells,49335
 emt_fast_search,timed_endpoints,43543
 emt_fast_search,wire_length_um,496785
+emt_metal_search,bench_cycles,6291
+emt_metal_search,bench_idle_end_ns,5500.1
+emt_metal_search,bench_idle_start_ns,4409.31
+emt_metal_search,bench_load_cycles,4242
+emt_metal_search,bench_load_end_ns,4144.5
+emt_metal_search,bench_load_start_ns,288.808
+emt_metal_search,bench_max_latency_cycles,5
+emt_metal_search,bench_stall_cycles_per_update,2
+emt_metal_search,cell_area_um2,7583.79
+emt_metal_search,core_area_um2,53861.6
+emt_metal_search,die_area_um2,55893.9
+emt_metal_search,excepted_endpoints,3502
+emt_metal_search,exceptions,20
+emt_metal_search,hold_slack_ns,0.008985
+emt_metal_search,max_delays_ns,15.909
+emt_metal_search,period_ns,0.909
+emt_metal_search,power_mw,64.3268
+emt_metal_search,setup_slack_ns,0.021106
+emt_metal_search,synth_cells,49371
+emt_metal_search,timed_endpoints,43543
+emt_metal_search,wire_length_um,498460
 emt_search,bench_cycles,6291
 emt_search,bench_idle_end_ns,5500.1
 emt_search,bench_idle_start_ns,4409.31

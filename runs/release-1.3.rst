@@ -1,0 +1,144 @@
+Release 1.3
+===========
+
+Release 1.3 adds two revisions to the five of release 1.2, which it leaves as they were. The 1.3 base is the release 1.1 base with spare cell groups, made as an all-layer change for the next tape-out of the base SKU. The 1.3 metal revision is the first change on those spares in the metal and via layers alone. Its function is new in the *Eridanus-EMT interface* (Registers, and Result codes): an INSERT that ends FULL reports the key's main-table set, and ID reads 0x454D5402.
+
+The figures below come from runs spare-1 and metal-1, made with ``make`` at THREADS=8 in the build folder that run release-1.2 had left, on the stages that their inputs' checksums called for. Every stage of both revisions is unchanged at commit 44c4282, whose flow made them. They are not yet the uninterrupted run of all seven revisions from an empty folder that the release needs, and v1.3 is not tagged.
+
+The 1.3 base (run spare-1)
+--------------------------
+
+``flow/spare_route.sh`` places the groups (``flow/spare.tcl``) and routes their tie nets with every other wire held (``flow/search_route.tcl``, the release 1.1 method). ``scripts/spare_sites.py`` chose 53 sites on the 1.1 base: 47 cover every logic cell within 20 um, and six stand beside the registers of u_host, u_update and u_select. 18 groups lie beside logic with less than 60 ps of setup slack at SS and have x2 cells. The groups hold 689 spares and 53 TIELOx1, and took the place of 773 of the base's 117,520 fill and decap cells. No cell of the base moved.
+
+The first placement gave each spare at least two free M2 tracks over its pins. The tie route still left markers on tie nets, nearly all at XOR2 cells, whose inputs the router reached across a held M2 wire (shorts on M2, for example ``net7257`` against ``spare_g31_tie`` at (35.203, 91.440)). XOR2 spares now need three free tracks, and ``flow/spare_route.sh`` places the spares again away from each spot where an attempt left a marker on a tie net. The fourth attempt routed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - spots avoided
+     - markers on tie nets after the last round
+     - time
+   * - 1
+     - 0
+     - 14
+     - 689 s
+   * - 2
+     - 14
+     - 9
+     - 494 s
+   * - 3
+     - 23
+     - 2
+     - 460 s
+   * - 4
+     - 25
+     - 0 (16 corner markers mended by extending line ends)
+     - 300 s
+
+The stage took 2,317 s with the placements. The router's check over the die then found 274 markers, none on a tie net, and the finished database has the same 274 after fill, the count of tiling markers that the base has carried since run freeze. Against the 1.1 base only the 53 tie nets differ (``make spare-wires``: 54,190 nets compared, 53 added, none changed outside the list), so every clock net keeps its wires. The tie wires use M2 to M6.
+
+``make spare-report`` reads the finished database:
+
+::
+
+    kind   spares  free  used
+    AO21   53      53    0
+    AOI22  53      53    0
+    BUF    53      53    0
+    INV    106     106   0
+    NAND2  106     106   0
+    NOR2   106     106   0
+    OA21   53      53    0
+    OAI21  53      53    0
+    OAI22  53      53    0
+    XOR2   53      53    0
+    all    689     689   0
+
+    largest Manhattan distance from a logic cell to the nearest spare of each kind
+    AO21 27.59, AOI22 28.46, BUF 28.92, INV 27.35, NAND2 27.54, NOR2 27.38,
+    OA21 28.70, OAI21 28.67, OAI22 27.92, XOR2 28.13 um
+    spare report: 53 groups, 689 spares, 53 tie cells, 0 used, largest distance to a free BUF 28.92 um (limit 30 um), result: PASS
+
+Each tie cell drives the 30 inputs of its group. The largest distance lies at clkload58, a clock load cell in the north-west region. Of the 53,216 placed standard cells, 742 are spares and their tie cells, so the count that is compared with the planned size is 52,474.
+
+Trial mapping. ``make spare-trial`` mapped both changes of the metal revision onto the placed spares (``scripts/metal_patch.py`` on the 1.1 netlist, ``flow/metal.tcl`` with ``METAL_TRIAL=1``) and timed them at SS with placement parasitics. The FULL term after the done registers left the completion registers 385.4 ps or more (from 425.4 to 457.0 ps before), and the ID change left the read data registers 1,588.4 ps. The worst slack of the design stayed at -3.1 ps under that estimate, the same before and after. The trial ran on the spare placement that the tie route then kept (the database before routing), so the groups that the metal revision uses were timed where they stand, but the result did not feed back into the choice of sites. The D path of done_set, into which the FULL term might have gone, is not touched.
+
+Sign-off of the 1.3 base: ``signoff run signoff/emt_spare_search.toml`` passed every check but record, which had no row for the new configuration, and the own checks passed. With ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 base (release-1.1c)
+     - 1.3 base (spare-1)
+   * - setup WNS at SS, TT, FF (ps)
+     - +21.1, +233.0, +288.4
+     - +21.1, +231.5, +288.3
+   * - hold WNS at SS, TT, FF (ps)
+     - +27.3, +15.7, +9.4
+     - +27.3, +15.7, +9.4
+   * - cells added, resized against the frozen base
+     - 101, 16
+     - 843, 16
+   * - eco_touched_pct (limit 4)
+     - 0.22, from its figures (its configuration has no such goal)
+     - 1.64
+   * - power at TT, static IR drop
+     - 64.32 mW, 0.90%
+     - 64.32 mW, 0.90%
+   * - clock insertion at SS
+     - 354.9 ps
+     - 355.0 ps
+
+Shift mode has the same hold and at least 5.93 ns of setup. ``signoff run signoff/emt_spare_search.toml --record`` gave SIGNOFF PASS (29 passed, antenna, rebuilt, levels and faults not applicable) and wrote the configuration's 22 rows of runs/signoff.csv. The own checks passed: floorplan, four-state reset on RTL and netlist, scan shift through every chain, SLVT 0 of 53,216 cells, idle 1.137 of 14.400 mW (7.9%), and the gating report (update gate +24.9 ps at SS, insertion 355.0 ps). The 843 added cells are the 101 of the release 1.1 patch and the 742 spares and tie cells.
+
+The metal revision (run metal-1)
+--------------------------------
+
+``scripts/metal_patch.py`` compares the 1.3 base netlist with the synthesis of the metal revision's RTL. It finds the ID decode as the only net of the base that equals reg_addr[15:2] == 0 on all 16,384 addresses (``_28108_``, three loads), and the read data load as the net near the D pins of reg_rdata[1:0] for which the flipped D matches the new synthesis (``_28090_``). It writes the edits for ``flow/metal.tcl`` and checks them by simulation: every register's D pin and every output of the edited base equals the new synthesis on 4,096 random patterns (9,502 compared, none differing). A first version moved every load of the done_set registers, their own hold path too, and the same check then found the eight done_set registers differing.
+
+The change on the netlist:
+
+- FULL decode: NOR2(done_code[0], done_code[1]), INV(done_code[3]), NOR2(done_code[2], that), NAND2 of both, from the inverted register outputs.
+- SET: on each bit, an OAI21 (7 bits) or an OA21 (1 bit) adds the FULL term to the done_set value where it enters the completion side, after the hold buffers that the base put there. The register's own hold path and the scan chain keep the registered value.
+- ID: NAND2 and INV give the ID-read term, and an XOR2 on the D net of each of reg_rdata[0] and reg_rdata[1] flips the bit.
+
+``flow/metal.tcl`` takes for each edit the free spare of its kind nearest the logic that it joins. With placement parasitics, four of the new branches on main_set outputs gave a slew above 256 ps (80% of the libraries' 320 ps limit) at the spare's pin. The slowest, set_3/A2 on main_set[3] at 338.5 ps, takes its net through the free buffer nearest the register (spare_g07_buf_1, 3.3 um away). The other three, at 294.6, 275.0 and 265.0 ps, had no free buffer within 12 um. A first route without that buffer failed the slew check at SS on main_set[3]'s net (0.336 ns against 0.32 at six pins), and the routed slews of the other three stayed under the limit.
+
+The change takes 17 spares: NOR2 2, INV 2, NAND2 2, OAI21 7, OA21 1, XOR2 2 and BUF 1, in groups g02, g06, g07, g21, g36, g41, g48, g49 and g51. No cell is added, removed, moved or resized. 57 nets change their pins: 17 new nets, 37 nets that gain or lose pins (among them the nine tie nets of the groups used), and three nets whose only load moved, whose inverters now drive nothing. ``flow/search_route.tcl`` routed 54 of them in one round in 239 s, with new wires held to M2 to M4 (``ROUTE_TOP_LAYER=M4``). The 18 corner markers of the first check were mended by extending line ends, and the check over the die found 274 markers, none on a changed net. Against the 1.3 base only these 57 nets differ (``make metal-wires``), and every held net, the clock nets among them, keeps its wires.
+
+Layers that differ: M1, V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6. The new wires lie on M2 to M4, with V1 onto the cell pins, whose M1 enclosures count as M1. M5, V5 and M6 change only where the old wires of three nets that are routed again whole were removed: ``_00209_`` (main_set[0]), ``_26951_`` and ``spare_g51_tie``. A respin of this change therefore pays for 11 masks. The frozen check of ``signoff/emt_metal_search.toml`` holds V6, M7, V7, M8, V8, M9 and V9 unchanged, with base_layers (every cell and fill cell in place), clock tree, pins, pin order, outline and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 base (spare-1)
+     - metal revision (metal-1)
+   * - setup WNS at SS, TT, FF (ps)
+     - +21.1, +231.5, +288.3
+     - +21.1, +231.6, +287.4
+   * - hold WNS at SS, TT, FF (ps)
+     - +27.3, +15.7, +9.4
+     - +27.4, +15.8, +9.0
+   * - nets routed again
+     - 263 against the frozen base
+     - 57 against the 1.3 base
+   * - wire length, vias
+     - 497,346 um, 571,755
+     - 498,460 um, 572,744
+   * - power at TT, static IR drop
+     - 64.32 mW, 0.90%
+     - 64.33 mW, 0.90%
+
+Shift mode has the same hold and at least 5.93 ns of setup. ``signoff run signoff/emt_metal_search.toml --record`` gave SIGNOFF PASS (29 passed, antenna, rebuilt, levels and faults not applicable) and wrote 21 rows of runs/signoff.csv. Its bench, gate simulation, equivalence with the new synthesis and comparison with the patched RTL passed. ``make metal-report`` finds exactly the 17 edited spares used and passes. The own checks passed: floorplan, four-state reset on RTL and netlist, scan shift through every chain, SLVT 0 of 53,216 cells, idle 1.138 of 14.403 mW (7.9%), and the gating report (update gate +24.9 ps at SS, insertion 355.1 ps). The first four ran while an interrupted earlier sign-off of this revision still wrote to the same folders, so they were run once more on their own afterwards, and passed again.
+
+``runs/metal-1-spares.png`` shows the spares of the metal revision over the logic density, free in green and used in red, with the macros and their halos in blue (``python3 scripts/spare_map.py build/emt/search/spare/metal/spares_dump.txt runs/metal-1-spares.png``).
+
+Not done
+--------
+
+- One uninterrupted ``make signoff`` of all seven revisions from an empty folder, the ``--release`` runs of both new configurations, and the tag v1.3.
+- ``make views`` for the two new revisions.
+- Branch routing: the ECO route stage routes whole nets, so the nets that only gain a pin (the decode, the load net, the done_code and main_set outputs) are routed again across all their loads, and their removed wires count among the layers that change.
