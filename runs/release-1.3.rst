@@ -136,9 +136,32 @@ Shift mode has the same hold and at least 5.93 ns of setup. ``signoff run signof
 
 ``runs/metal-1-spares.png`` shows the spares of the metal revision over the logic density, free in green and used in red, with the macros and their halos in blue (``python3 scripts/spare_map.py build/emt/search/spare/metal/spares_dump.txt runs/metal-1-spares.png``).
 
+Checksums
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - revision
+     - final.v (sha256)
+     - final.odb (sha256)
+   * - 1.3 base (spare-1)
+     - 44c4baf923f60b9c…
+     - 396aa0cfa4e59822…
+   * - 1.3 metal revision (metal-1)
+     - bc7611ad1a711819…
+     - 92a00ffcabb56618…
+
+The 1.1 base that both start from is at its recorded a000e728…, and its route stage, run again in this build because ``flow/search_route.tcl`` gained the ``ROUTE_TOP_LAYER`` setting, wrote its routed database byte for byte as before (a56192e97a1ef457…). A second tie route of the 1.3 base, made by hand in a scratch folder from the same 25 spots (two of them listed twice), gave a different database (1ea3c7dc… against 60793aa5… for routed.odb), so the checksums above are still to be met in the run of all seven revisions.
+
+Views
+-----
+
+``make spare-views metal-views`` wrote both revisions' views (each corner's timing model in a session of its own: TT 68 and 74 s, SS 58 and 64 s, FF 58 and 57 s, shift 46 and 41 s) to ``build/emt/search/spare/views`` and ``build/emt/search/spare/metal/views``. Both abstract LEFs equal byte for byte the 1.1 base's, written in the same build folder by ``make search-views`` (sha256 f29722dec07ca044…), so a top sees the same pins and obstructions. The 1.1 speed grade's LEF, written there too, came out at run release-1.1c's 164aeec9d1e4d084… and differs from these only by obstructions on SLVTN and SLVTP, the implant layers of the SLVT cells that the speed grades use.
+
 Not done
 --------
 
-- One uninterrupted ``make signoff`` of all seven revisions from an empty folder, the ``--release`` runs of both new configurations, and the tag v1.3.
-- ``make views`` for the two new revisions.
+- One uninterrupted ``make signoff`` of all seven revisions from an empty folder, and the tag v1.3. ``signoff run --release`` passed on both new configurations on the databases of runs spare-1 and metal-1 (30 passed each, with the record check at their rows of runs/signoff.csv), and is to be run again after that run.
 - Branch routing: the ECO route stage routes whole nets, so the nets that only gain a pin (the decode, the load net, the done_code and main_set outputs) are routed again across all their loads, and their removed wires count among the layers that change.

@@ -30,16 +30,16 @@ Setup is given in func mode, and hold is the same in func and shift. Timing is t
 
 Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2 (runs freeze, release-1.1c and release-1.2). RTL freeze was at commit 587c51c and netlist freeze of the base at commit e320bec. Run release-1.2 (runs/release-1.2.rst), one uninterrupted `make signoff` of the five revisions from an empty folder at 2ba4f49, ended with exit status 0 after 2 h 40 min with every recorded checksum met, SIGNOFF PASS for all five and every own check passing.
 
-Release 1.3 is in progress. The 1.3 base (53 spare groups, 689 spares, in the 1.1 base) and the 1.3 metal revision (FULL reports the key's main set, ID 0x454D5402, made on 20 spares and routed on M2 to M4) each passed the sign-off command and the own checks in runs spare-1 and metal-1.
+Release 1.3 is in progress. The 1.3 base (53 spare groups, 689 spares, in the 1.1 base) and the 1.3 metal revision (FULL reports the key's main set, ID 0x454D5402, made on 20 spares and routed on M2 to M4) each passed the sign-off command, `--release` included, and the own checks in runs spare-1 and metal-1.
 
 Closed:
 - specification, interface manual and design review (doc/), RTL, reference model and self-checking testbench
 - the flow from RTL to GDS in one command, the speed grades' Vt-swap rounds, and the hand-off views with the integration notes
 - releases 1.0, 1.1 and 1.2
-- the 1.3 base and the metal revision, each signed off on its own (runs spare-1 and metal-1)
+- the 1.3 base and the metal revision, each signed off on its own with its views written (runs spare-1 and metal-1)
 
 Open:
-- release 1.3: one uninterrupted `make signoff` of all seven revisions from an empty folder, `signoff run --release` on both new configurations, `make views` for both, and the tag v1.3
+- release 1.3: one uninterrupted `make signoff` of all seven revisions from an empty folder, `--release` again on its databases, and the tag v1.3
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 ps (354.9 to 355.0 ps on the later revisions, whose tree is the frozen one), listed in signoff/pending as clock_insertion
 
 ## Known weaknesses
