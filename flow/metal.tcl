@@ -9,7 +9,6 @@ set metal_input [file normalize [setting METAL_INPUT $build_dir/search/spare/fin
 set metal_edits [file normalize [setting METAL_EDITS $build_dir/search/spare/metal/edits.txt]]
 set metal_dir [file normalize [setting METAL_DIR $build_dir/search/spare/metal]]
 set metal_output [setting METAL_OUTPUT $metal_dir/patched.odb]
-# farthest a spare may lie from the driver of a net it joins, in um
 # 80% of the libraries' 320 ps slew limit, and the reach of a buffer from
 # the driver, in um
 set slew_limit [setting METAL_SLEW_PS 256]
@@ -127,7 +126,6 @@ foreach line $edit_lines {
             note_net [$iterm getNet]
             $iterm disconnect
             set net [net_named $name]
-
             if {![string match metal_* $name]} { lappend joined [list $label $pin $name] }
             $iterm connect $net
             note_net $net
@@ -199,7 +197,8 @@ foreach record [lsort -real -decreasing -index 0 $slow] {
 puts "metal: [llength $slow] spare pins above $slew_limit ps"
 puts [join $buffer_lines "\n"]
 
-# each spare's inputs that no edit joined stay on the tie net
+# spares chosen
+# A spare's inputs that no edit joined stay on its tie net.
 set report_lines {}
 dict for {label record} $placed {
     lassign $record inst distance
