@@ -104,7 +104,7 @@ The change on the netlist:
 - SET: on each bit, an OAI21 (7 bits) or an OA21 (1 bit) adds the FULL term to the done_set value where it enters the completion side, after the hold buffers that the base put there. The register's own hold path and the scan chain keep the registered value.
 - ID: NAND2 and INV give the ID-read term, and an XOR2 on the D net of each of reg_rdata[0] and reg_rdata[1] flips the bit.
 
-``flow/metal.tcl`` takes for each edit the free spare of its kind nearest the logic that it joins. With placement parasitics, four of the new branches on main_set outputs gave a slew above 256 ps (80% of the libraries' 320 ps limit) at the spare's pin. The slowest, set_3/A2 on main_set[3] at 338.5 ps, takes its net through the free buffer nearest the register (spare_g07_buf_1, 3.3 um away). The other three, at 294.6, 275.0 and 265.0 ps, had no free buffer within 12 um. A first route without that buffer failed the slew check at SS on main_set[3]'s net (0.336 ns against 0.32 at six pins), and the routed slews of the other three stayed under the limit.
+``flow/metal.tcl`` takes for each edit the free spare of its kind nearest the logic that it joins. With placement parasitics, four of the new branches on main_set outputs gave a slew above 256 ps (80% of the libraries' 320 ps limit) at the spare's pin. The slowest, set_3/A2 on main_set[3] at 338.5 ps, takes its net through the free buffer nearest the register (spare_g07_buf_1, 3.3 um away). The other three, at 294.6, 275.0 and 265.0 ps, had no free buffer within 12 um. A first route without that buffer (run metal-0) failed the slew check at SS on main_set[3]'s net (0.336 ns against 0.32 at six pins), and the routed slews of the other three stayed under the limit.
 
 The change takes 17 spares: NOR2 2, INV 2, NAND2 2, OAI21 7, OA21 1, XOR2 2 and BUF 1, in groups g02, g06, g07, g21, g36, g41, g48, g49 and g51. No cell is added, removed, moved or resized. 57 nets change their pins: 17 new nets, 37 nets that gain or lose pins (among them the nine tie nets of the groups used), and three nets whose only load moved, whose inverters now drive nothing. ``flow/search_route.tcl`` routed 54 of them in one round in 239 s, with new wires held to M2 to M4 (``ROUTE_TOP_LAYER=M4``). The 18 corner markers of the first check were mended by extending line ends, and the check over the die found 274 markers, none on a changed net. Against the 1.3 base only these 57 nets differ (``make metal-wires``), and every held net, the clock nets among them, keeps its wires.
 
@@ -134,7 +134,7 @@ Layers that differ: M1, V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6. The new wires
 
 Shift mode has the same hold and at least 5.93 ns of setup. ``signoff run signoff/emt_metal_search.toml --record`` gave SIGNOFF PASS (29 passed, antenna, rebuilt, levels and faults not applicable) and wrote 21 rows of runs/signoff.csv. Its bench, gate simulation, equivalence with the new synthesis and comparison with the patched RTL passed. ``make metal-report`` finds exactly the 17 edited spares used and passes. The own checks passed: floorplan, four-state reset on RTL and netlist, scan shift through every chain, SLVT 0 of 53,216 cells, idle 1.138 of 14.403 mW (7.9%), and the gating report (update gate +24.9 ps at SS, insertion 355.1 ps). The first four ran while an interrupted earlier sign-off of this revision still wrote to the same folders, so they were run once more on their own afterwards, and passed again.
 
-``runs/metal-1-spares.png`` shows the spares of the metal revision over the logic density, free in green and used in red, with the macros and their halos in blue (``python3 scripts/spare_map.py build/emt/search/spare/metal/spares_dump.txt runs/metal-1-spares.png``).
+``runs/metal-1.png`` is the routed layout of the metal revision, from ``make metal-finish``. ``runs/metal-1-spares.png`` shows the spares of the metal revision over the logic density, free in green and used in red, with the macros and their halos in blue (``python3 scripts/spare_map.py build/emt/search/spare/metal/spares_dump.txt runs/metal-1-spares.png``).
 
 Checksums
 ---------
