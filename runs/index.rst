@@ -254,12 +254,12 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - 53,862 um², 54.61% (742 spares and tie cells among 53,216 cells)
    * - metal-0
      - 587c51c, 2047ab9 and 60457c6 (1.3 metal patch)
-     - first route of the metal revision, on the nearest free spares with no buffer: SIGNOFF FAIL on slew at SS, 0.336 ns against 0.32 ns at six pins of main_set[3]'s output net, whose new branch ran 38.7 um to spare_g02_oai21_1; every other check passed
-     - +21.1
+     - first route of the metal revision, on the nearest free spares with no buffer: the electrical check failed on slew at SS, 0.336 ns against 0.32 ns at six pins of main_set[3]'s output net, whose new branch ran 38.7 um to spare_g02_oai21_1; the sign-off was stopped there, with the slack check and the checks before it passed
+     - slack check passed, figure not kept
      - 0
-     - +9.0 (FF)
+     - slack check passed
      - n/a
-     - 0
+     - not reached
      - as spare-1
    * - metal-1
      - 587c51c, 2047ab9 and 60457c6 (1.3 metal patch)
