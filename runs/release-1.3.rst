@@ -10,7 +10,7 @@ The 1.3 base (run spare-1)
 
 ``flow/spare_route.sh`` places the groups (``flow/spare.tcl``) and routes their tie nets with every other wire held (``flow/search_route.tcl``, the release 1.1 method). ``scripts/spare_sites.py`` chose 53 sites on the 1.1 base: 47 cover every logic cell within 20 um, and six stand beside the registers of u_host, u_update and u_select. 18 groups lie beside logic with less than 60 ps of setup slack at SS and have x2 cells. The groups hold 689 spares and 53 TIELOx1, and took the place of 773 of the base's 117,520 fill and decap cells. No cell of the base moved.
 
-The first placement gave each spare at least two free M2 tracks over its pins. The tie route still left markers on tie nets, nearly all at XOR2 cells, whose inputs the router reached across a held M2 wire (shorts on M2, for example ``net7257`` against ``spare_g31_tie`` at (35.203, 91.440)). XOR2 spares now need three free tracks, and ``flow/spare_route.sh`` places the spares again away from each spot where an attempt left a marker on a tie net. The fourth attempt routed clean.
+The first placement gave each spare at least two free M2 tracks over its pins. The tie route still left markers on tie nets, nearly all at XOR2 cells, whose inputs the router reached across a held M2 wire (shorts on M2, for example ``net7257`` against ``spare_g31_tie`` at (35.203, 91.440)). XOR2 spares now need three free tracks (a trial that asked three of every spare still left 217 spares short after 13 legalization passes, so the rule is kept to XOR2), and ``flow/spare_route.sh`` places the spares again away from each spot where an attempt left a marker on a tie net. The fourth attempt routed clean.
 
 .. list-table::
    :header-rows: 1
