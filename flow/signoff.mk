@@ -15,31 +15,47 @@ GATING_ENV ?=
 
 .PHONY: signoff signoff-only
 
-# All seven revisions. The base's sign-off runs while the speed grade's round
-# and the later ECOs are made from it, and each later sign-off starts when an
-# earlier one has ended, so that no more than two sign-off runs share the
-# machine.
+# All seven revisions, in two lanes of sign-off runs beside one chain of
+# builds, so that no more than two sign-off runs share the machine. The
+# builds run in this order, each stage once: the 1.1 base, the 1.1 speed
+# grade, the 1.20 GHz speed grade, the 1.3 base and the 1.3 metal revision.
+# Each build leaves a mark in $(SIGNOFF_OUT)-own/ready (ok or failed), and a
+# lane starts the sign-off of a revision when its mark is there, so that no
+# sign-off run builds a stage itself while the chain builds another. Lane 1
+# signs off the base, the 1.1 base, the 1.20 GHz speed grade and the 1.3
+# base; lane 2 the speed grade, the 1.1 speed grade and the 1.3 metal
+# revision.
 signoff: finish
 	@mkdir -p $(SIGNOFF_OUT)-own $(ECO_SIGNOFF_OUT)-own $(SEARCH_SIGNOFF_OUT)-own $(SEARCH_ECO_SIGNOFF_OUT)-own \
 	  $(FAST_SIGNOFF_OUT)-own $(SPARE_SIGNOFF_OUT)-own $(METAL_SIGNOFF_OUT)-own; \
+	ready=$(SIGNOFF_OUT)-own/ready; rm -rf $$ready; mkdir -p $$ready; \
 	status=0; \
-	$(MAKE) --no-print-directory signoff-only > $(SIGNOFF_OUT)-own/make.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > $(ECO_SIGNOFF_OUT)-own/make.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory search-eco-wires || status=1; \
-	$(MAKE) --no-print-directory fast-estimate fast-wires || status=1; \
-	$(MAKE) --no-print-directory spare-wires spare-report spare-trial metal-wires || status=1; \
-	wait $$base || status=1; \
-	$(MAKE) --no-print-directory signoff-search > $(SEARCH_SIGNOFF_OUT)-own/make.log 2>&1 & search=$$!; \
-	wait $$eco || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-search > $(SEARCH_ECO_SIGNOFF_OUT)-own/make.log 2>&1 & search_eco=$$!; \
-	wait $$search || status=1; \
-	$(MAKE) --no-print-directory signoff-fast > $(FAST_SIGNOFF_OUT)-own/make.log 2>&1 & fast=$$!; \
-	wait $$search_eco || status=1; \
-	$(MAKE) --no-print-directory signoff-spare > $(SPARE_SIGNOFF_OUT)-own/make.log 2>&1 & spare=$$!; \
-	wait $$fast || status=1; \
-	$(MAKE) --no-print-directory signoff-metal > $(METAL_SIGNOFF_OUT)-own/make.log 2>&1 & metal=$$!; \
-	wait $$spare || status=1; \
-	wait $$metal || status=1; \
+	build() { mark=$$1; shift; \
+	  if $(MAKE) --no-print-directory "$$@"; then echo ok > $$ready/.$$mark; else echo failed > $$ready/.$$mark; status=1; fi; \
+	  mv $$ready/.$$mark $$ready/$$mark; }; \
+	lane() { lane_status=0; \
+	  for step in "$$@"; do \
+	    mark=$${step%%:*}; rest=$${step#*:}; target=$${rest%%:*}; out=$${rest#*:}; \
+	    if [ "$$mark" != none ]; then \
+	      while [ ! -e $$ready/$$mark ]; do sleep 20; done; \
+	      if [ "$$(cat $$ready/$$mark)" != ok ]; then \
+	        echo "not signed off: the build marked $$mark failed" > $$out-own/make.log; lane_status=1; continue; \
+	      fi; \
+	    fi; \
+	    $(MAKE) --no-print-directory $$target > $$out-own/make.log 2>&1 || lane_status=1; \
+	  done; \
+	  return $$lane_status; }; \
+	lane none:signoff-only:$(SIGNOFF_OUT) search:signoff-search-only:$(SEARCH_SIGNOFF_OUT) \
+	  fast:signoff-fast-only:$(FAST_SIGNOFF_OUT) spare:signoff-spare-only:$(SPARE_SIGNOFF_OUT) & lane1=$$!; \
+	lane none:signoff-eco:$(ECO_SIGNOFF_OUT) search-eco:signoff-eco-search-only:$(SEARCH_ECO_SIGNOFF_OUT) \
+	  metal:signoff-metal-only:$(METAL_SIGNOFF_OUT) & lane2=$$!; \
+	build search search-finish; \
+	build search-eco search-eco-wires; \
+	build fast fast-estimate fast-wires; \
+	build spare spare-wires spare-report spare-trial; \
+	build metal metal-wires metal-report; \
+	wait $$lane1 || status=1; \
+	wait $$lane2 || status=1; \
 	for revision in base:$(SIGNOFF_OUT) speed-grade:$(ECO_SIGNOFF_OUT) release-1.1-base:$(SEARCH_SIGNOFF_OUT) \
 	  release-1.1-speed-grade:$(SEARCH_ECO_SIGNOFF_OUT) 1.20-GHz-speed-grade:$(FAST_SIGNOFF_OUT) \
 	  1.3-base:$(SPARE_SIGNOFF_OUT) 1.3-metal-revision:$(METAL_SIGNOFF_OUT); do \
