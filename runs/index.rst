@@ -270,8 +270,17 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - 0, 274 router markers as the base
      - as spare-1
+   * - release-1.3a
+     - 587c51c, 2047ab9 (1.1 patch) and 60457c6 (1.3 metal patch)
+     - make signoff of all seven revisions in a clean clone of 955a054 from an empty folder: all seven databases at their recorded checksums (the 1.3 base's tie route through the same four placements); SIGNOFF PASS for the base and the 1.0 speed grade with their own checks, runs/signoff.csv rewritten equal; the later sign-off runs, which that schedule starts only after every build, could not end within the working time, so not the release run
+     - as the runs that made each revision
+     - 0
+     - as those runs
+     - n/a
+     - as those runs
+     - as those runs
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch), `the routing of release 1.1's patch <search-route.rst>`_ `the 1.20 GHz speed grade <fast-speed-grade.rst>`_ (fast-1) `release 1.2 <release-1.2.rst>`_ (release-1.2) and `release 1.3 <release-1.3.rst>`_ (spare-1, metal-0 and metal-1, with the spare map ``metal-1-spares.png`` and the routed layout of the metal revision ``metal-1.png``). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch), `the routing of release 1.1's patch <search-route.rst>`_ `the 1.20 GHz speed grade <fast-speed-grade.rst>`_ (fast-1) `release 1.2 <release-1.2.rst>`_ (release-1.2) and `release 1.3 <release-1.3.rst>`_ (spare-1, metal-0, metal-1 and release-1.3a, with the spare map ``metal-1-spares.png`` and the routed layout of the metal revision ``metal-1.png``). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
 
 The sign-off figures, open work and known weaknesses of releases 1.0 and 1.1 are gathered in `the history of releases 1.0 and 1.1 <history.rst>`_.
 

@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 adds two revisions to the five of release 1.2, which it leaves as they were. The 1.3 base is the release 1.1 base with spare cell groups, made as an all-layer change for the next tape-out of the base SKU. The 1.3 metal revision is the first change on those spares in the metal and via layers alone. Its function is new in the *Eridanus-EMT interface* (Registers, and Result codes): an INSERT that ends FULL reports the key's main-table set, and ID reads 0x454D5402.
 
-The figures below come from runs spare-1 and metal-1, made with ``make`` at THREADS=8 in the build folder that run release-1.2 had left, on the stages that their inputs' checksums called for. Every stage of both revisions is unchanged at commit 44c4282, whose flow made them. They are not yet the uninterrupted run of all seven revisions from an empty folder that the release needs, and v1.3 is not tagged.
+The figures below come from runs spare-1 and metal-1, made with ``make`` at THREADS=8 in the build folder that run release-1.2 had left, on the stages that their inputs' checksums called for. Every stage of both revisions is unchanged at commit 44c4282, whose flow made them. Run release-1.3a (below) built all seven revisions again from an empty folder at commit 955a054 and met every checksum that these runs and the earlier releases recorded. It did not reach the sign-off of the later revisions, so the uninterrupted run of all seven that the release needs is still to be made, and v1.3 is not tagged.
 
 The 1.3 base (run spare-1)
 --------------------------
@@ -162,8 +162,50 @@ Views
 
 CI trials of commits 85351d7 and 4dfd4a5 on clean clones with an empty HOME (``.ci/run``) gave 5 passed, 0 failed in 468 s and 465 s. They now also run the metal revision's lock, design, bench, coverage and mutant checks and the spare report's script test (22 cases).
 
+Run release-1.3a
+----------------
+
+Run release-1.3a is ``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``, from an empty build folder in a clean clone of commit 955a054, with an empty HOME and a PATH of ``/usr/local/bin:/usr/bin:/bin``, started at 08:51 UTC on Dec 23 on a machine of 15 cores at 2.0 GHz. The frozen base's GDS was written at 10:48, after 1 h 57 min, of which the detailed route with its reroutes took 4,950 s (41 minutes in run release-1.2, on another machine). The later GDS files followed at 10:55 (1.0 speed grade), 11:29 (1.1 base), 11:36 (1.1 speed grade), 11:46 (1.20 GHz speed grade), 13:10 (1.3 base) and 13:28 (1.3 metal revision). The tie route of the 1.3 base took 4,747 s and went through the same four placements as run spare-1 (14, 23 and 25 spots avoided before attempts 2, 3 and 4), and the metal route took 525 s.
+
+Every database came out at its recorded checksum, the two of release 1.3 among them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - revision
+     - final.v (sha256)
+     - final.odb (sha256)
+   * - 1.0 base, the frozen base
+     - 4b8c84f9a89d4284…
+     - 94eed0ed356bee0e…
+   * - 1.0 speed grade
+     - e02c5e0a3eb33d3a…
+     - 5b133197d81fe5a3…
+   * - 1.1 base
+     - 18e16eedbe888591…
+     - a000e728736bd6b0…
+   * - 1.1 speed grade
+     - eb03591ecdbf008c…
+     - 083a10b4480d53b9…
+   * - 1.20 GHz speed grade
+     - d8520490de7c8404…
+     - db4cd370258bf02d…
+   * - 1.3 base
+     - 44c4baf923f60b9c…
+     - 396aa0cfa4e59822…
+   * - 1.3 metal revision
+     - bc7611ad1a711819…
+     - 92a00ffcabb56618…
+
+The tie route's routed database also came out at run spare-1's 60793aa5…, so the difference that the scratch route by hand showed (see Checksums) did not arise in the flow's own stage. The wire comparisons gave, as in runs spare-1 and metal-1, only the 53 tie nets against the 1.1 base and only the 57 changed nets against the 1.3 base, with 0 nets outside the allowed list.
+
+The sign-off of the base (``SIGNOFF PASS emt: 28 passed``) and of the 1.0 speed grade (``SIGNOFF PASS emt_eco: 29 passed``) ended at 11:31 and 11:38, and their own checks passed by 12:02 (idle 1.137 of 14.388 mW and 1.169 of 14.906 mW, as in run release-1.2; gating report of the base as before, insertion 354.7 ps). Under ``--record`` the command wrote their rows of runs/signoff.csv again, and the file was still equal byte for byte to the committed one. The sign-off runs of the five later revisions had not started when their builds ended: in the schedule of commit 955a054 they start only once every build, the 1.3 metal revision's included, is done, two at a time. The sign-off of the 1.1 pair started at 13:37, and the rest of the run (the 1.20 GHz speed grade, then both 1.3 revisions, each about 70 minutes with its own checks on this machine) could not end within the working time that remained, so the run does not count as the release run.
+
+Schedule of ``make signoff``. With sign-off runs of about 70 minutes here, the schedule of commit 955a054 would have taken about 8 h 15 min. ``flow/signoff.mk`` now starts each sign-off as soon as its build is done, in two lanes beside the chain of builds, so that still no more than two sign-off runs share the machine and no sign-off run builds a stage while the chain builds another: lane 1 takes the base, the 1.1 base, the 1.20 GHz speed grade and the 1.3 base; lane 2 the 1.0 speed grade, the 1.1 speed grade and the 1.3 metal revision. Each build leaves a mark (ok or failed) that its lane waits for, and a revision whose build failed is reported as not signed off. The builds themselves, and so every database, are as before. The new schedule was run with a stand-in for the sub-makes that logs each call: the calls came in the order above, and a failed build of the 1.3 base or a failed sign-off of the 1.1 base made the target fail with the other revisions still signed off. It has not yet run the real flow. From the times of run release-1.3a, it should end after about 6 h 40 min on this machine.
+
 Not done
 --------
 
-- One uninterrupted ``make signoff`` of all seven revisions from an empty folder, and the tag v1.3. ``signoff run --release`` passed on both new configurations on the databases of runs spare-1 and metal-1 (30 passed each, with the record check at their rows of runs/signoff.csv), and is to be run again after that run.
+- One uninterrupted ``make signoff`` of all seven revisions from an empty folder, and the tag v1.3. Run release-1.3a met every checksum but did not reach the later sign-off runs. ``signoff run --release`` passed on both new configurations on the databases of runs spare-1 and metal-1 (30 passed each, with the record check at their rows of runs/signoff.csv), which run release-1.3a made again byte for byte, and is to be run again after the release run.
 - Branch routing: the ECO route stage routes whole nets, so the nets that only gain a pin (the decode, the load net, the done_code and main_set outputs) are routed again across all their loads, and their removed wires count among the layers that change.

@@ -24,13 +24,13 @@ Eridanus-EMT (`emt`) is the exact-match flow table of the switch's ingress pipel
 | DRC, LVS | pass | pass | pass | pass | pass | pass | pass | pass |
 | sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | PASS, v1.2 | PASS, not released | PASS, not released |
 
-Setup is given in func mode, and hold is the same in func and shift. Timing is the sign-off command's, on the routed database with its own extraction, in each mode at each corner alone. The first five columns come from the runs they name (runs/history.rst, runs/fast-speed-grade.rst), and run release-1.2, the sign-off of all five from an empty folder at commit 2ba4f49, gave every one again byte for byte in runs/signoff.csv; their idle shares are release-1.2's. The two release 1.3 columns come from runs spare-1 and metal-1 (runs/release-1.3.rst), made at commit 44c4282 in the build folder of release-1.2 by the stages that their inputs called for. Every run is listed in [runs/index.rst](runs/index.rst).
+Setup is in func mode; hold is the same in func and shift. Timing is the sign-off command's, on the routed database with its own extraction, each mode and corner alone. The first five columns come from the runs they name (runs/history.rst, runs/fast-speed-grade.rst), and run release-1.2 (all five from an empty folder at commit 2ba4f49) gave every one again byte for byte in runs/signoff.csv; idle shares are release-1.2's. The 1.3 columns come from runs spare-1 and metal-1 at commit 44c4282 (runs/release-1.3.rst). Every run is listed in [runs/index.rst](runs/index.rst).
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2 (runs freeze, release-1.1c and release-1.2). RTL freeze was at commit 587c51c and netlist freeze of the base at commit e320bec. Run release-1.2 (runs/release-1.2.rst), one uninterrupted `make signoff` of the five revisions from an empty folder at 2ba4f49, ended with exit status 0 after 2 h 40 min with every recorded checksum met, SIGNOFF PASS for all five and every own check passing.
+Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2 (runs freeze, release-1.1c and release-1.2; RTL freeze at commit 587c51c, netlist freeze at e320bec). Run release-1.2, one uninterrupted `make signoff` of the five from an empty folder at 2ba4f49, met every recorded checksum with SIGNOFF PASS and every own check for all five.
 
-Release 1.3 is in progress. The 1.3 base (53 spare groups, 689 spares, in the 1.1 base) and the 1.3 metal revision (FULL reports the key's main set, ID 0x454D5402, made on 20 spares and routed on M2 to M4) each passed the sign-off command, `--release` included, and the own checks in runs spare-1 and metal-1.
+Release 1.3 is in progress. The 1.3 base (53 spare groups, 689 spares, in the 1.1 base) and the 1.3 metal revision (FULL reports the key's main set, ID 0x454D5402, made on 17 spares with new wires on M2 to M4 and 11 masks changed) each passed the sign-off command, `--release` included, and the own checks in runs spare-1 and metal-1. Run release-1.3a, `make signoff` from an empty folder at commit 955a054, made all seven databases again at their recorded checksums and signed off the base and the 1.0 speed grade, but its schedule started the later sign-off runs too late to end in the time left, so it is not the release run.
 
 Closed:
 - specification, interface manual and design review (doc/), RTL, reference model and self-checking testbench
@@ -39,20 +39,20 @@ Closed:
 - the 1.3 base and the metal revision, each signed off on its own with its views written (runs spare-1 and metal-1)
 
 Open:
-- release 1.3: one uninterrupted `make signoff` of all seven revisions from an empty folder, `--release` again on its databases, and the tag v1.3
+- release 1.3: one uninterrupted `make signoff` of all seven revisions from an empty folder, `--release` again on its databases, and the tag v1.3; the two-lane schedule of `make signoff` has run only with a stand-in for its sub-makes
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 ps (354.9 to 355.0 ps on the later revisions, whose tree is the frozen one), listed in signoff/pending as clock_insertion
 
 ## Known weaknesses
 
 - The eco stage's fallback, a full signal route, has not run since it was added.
 - Clock-pin slew at TT and the port-register spread are checked by the flow at the tree stage only, with placement parasitics.
-- The router's own check reports markers (274 to 276) that neither the routing check nor the DRC deck reports. They are taken as tiling artefacts.
+- The router's own check reports 274 to 276 markers that neither the routing check nor the DRC deck reports, taken as tiling artefacts.
 - The DRC deck ran on 115 of the die's 572 windows, as the sign-off command chooses them.
 - Two mutants survive the release 1.0 bench, which is frozen with its RTL. The release 1.1 bench catches one of them.
 - The SRAMs have a typical view only, so paths through them are estimates.
-- In the idle-power workload reg_clk keeps a fixed phase to core_clk, so that the netlist replay takes each crossing in the RTL's cycle. The bench's own runs keep the port asynchronous.
+- In the idle-power workload reg_clk keeps a fixed phase to core_clk (the bench's own runs keep the port asynchronous).
 - The 1.3 base has no spare flip-flops, so a change that needs new state cannot be made in metal alone.
-- The ECO route routes whole nets. In the metal revision the nets that only gain a pin are routed again across all their loads, and their old wires take M5, V5 and M6 into the layers that change.
+- The ECO route routes whole nets, so in the metal revision the nets that only gain a pin take M5, V5 and M6 into the layers that change.
 - The 1.3 tie route needed four placements of the spares (`flow/spare_route.sh`).
 
 ## Building
@@ -61,15 +61,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci-test
 
-It runs the script tests under tests/cases, the sign-off's lock, design, bench, coverage and mutant checks on the release 1.0 sources and again on the patched sources of release 1.1 and of the 1.3 metal revision, the flow through global placement with its own checks (constraints read cleanly, no unconstrained endpoint, legal macros, connected supplies), the early sign-off on the placed database, and the floorplan check.
+It runs the script tests under tests/cases, the sign-off's lock, design, bench, coverage and mutant checks on the release 1.0, 1.1 and 1.3 metal sources, the flow through global placement with its own checks, the early sign-off on the placed database, and the floorplan check.
 
-The whole sign-off of the five revisions of release 1.2 from a clean checkout took 2 h 40 min in run release-1.2, at eight threads with seven sign-off jobs. With the two release 1.3 revisions it has not yet run from an empty folder:
+The whole sign-off of the five revisions of release 1.2 from a clean checkout took 2 h 40 min in run release-1.2, at eight threads with seven sign-off jobs. On the slower machine of run release-1.3a the seven revisions' builds took 4 h 37 min to the last GDS, and the sign-off runs now go in two lanes beside them (runs/release-1.3.rst):
 
     make signoff
 
-It builds every stage of the base, makes the speed grade, both 1.1 revisions, the 1.20 GHz speed grade and both 1.3 revisions from it, and runs the `signoff` command on each with the project's own checks (`check-floorplan`, `check-xreset`, `check-shift`, `check-slvt`, `check-idle`) and the gating report. A failing own check must have its line in signoff/pending. `SIGNOFF_FLAGS=--record` makes the command write runs/signoff.csv in place of comparing with it. `THREADS` (8), `SIGNOFF_JOBS` (4) and `BUILD_DIR` (`build/emt`) set the thread count, the sign-off jobs and the build folder. The stages are listed in runs/history.rst.
+It builds the base and the six revisions made from it, and runs the `signoff` command on each with the project's own checks (`check-floorplan`, `check-xreset`, `check-shift`, `check-slvt`, `check-idle`) and the gating report. A failing own check must have its line in signoff/pending. `SIGNOFF_FLAGS=--record` writes runs/signoff.csv in place of comparing with it. `THREADS` (8), `SIGNOFF_JOBS` (4) and `BUILD_DIR` (`build/emt`) set threads, sign-off jobs and build folder.
 
-`make views` writes the hand-off views of each revision (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) to `build/emt/views`, `build/emt/eco/views`, `build/emt/search/views`, `build/emt/search/eco/views`, `build/emt/search/fast/views`, `build/emt/search/spare/views` and `build/emt/search/spare/metal/views`.
+`make views` writes each revision's hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) to a `views` folder beside its database: `build/emt`, `build/emt/eco`, `build/emt/search`, `build/emt/search/eco`, `build/emt/search/fast`, `build/emt/search/spare` and `build/emt/search/spare/metal`.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the OpenROAD flow's ASAP7 platform in `$FLOW_HOME/platforms/asap7`, all as installed on the build machine.
 
