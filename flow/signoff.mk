@@ -64,16 +64,14 @@ signoff: finish
 	exit $$status
 
 # Every check runs even after a failure. Each own check that fails must have
-# its line in signoff/pending, under a key without a colon.
+# its line in signoff/pending, under a key without a colon. The own checks and
+# the gating report read only the build folder and write only to their own
+# folders, so they run while the sign-off command runs.
 signoff-only:
 	@mkdir -p $(SIGNOFF_OUT)-own; \
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build_dir=$(BUILD_DIR) --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_OUT)-own/signoff.log 2>&1; \
-	signoff_status=$$?; \
-	tail -n 60 $(SIGNOFF_OUT)-own/signoff.log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)-own/signoff.log || status=1; \
-	[ $$signoff_status -eq 0 ] || status=1; \
+	  > $(SIGNOFF_OUT)-own/signoff.log 2>&1 & signoff_pid=$$!; \
 	: > $(SIGNOFF_OUT)-own/summary.txt; \
 	for pair in $(OWN_CHECKS); do \
 	  check=$${pair%%:*}; key=$${pair#*:}; \
@@ -92,5 +90,10 @@ signoff-only:
 	    && grep -A8 '^gating check' $(SIGNOFF_OUT)-own/gating_SS.log | tee $(SIGNOFF_OUT)-own/gating_SS.txt \
 	    || { echo "gating report failed, see $(SIGNOFF_OUT)-own/gating_SS.log"; status=1; }; \
 	fi; \
+	wait $$signoff_pid; \
+	signoff_status=$$?; \
+	tail -n 60 $(SIGNOFF_OUT)-own/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)-own/signoff.log || status=1; \
+	[ $$signoff_status -eq 0 ] || status=1; \
 	echo "sign-off command exit status $$signoff_status, own checks in $(SIGNOFF_OUT)-own/summary.txt"; \
 	exit $$status
