@@ -17,8 +17,9 @@ GATING_ENV ?=
 
 # All seven revisions, in two lanes of sign-off runs beside one chain of
 # builds, so that no more than two sign-off runs share the machine. The
-# builds run in this order, each stage once: the 1.1 base, the 1.1 speed
-# grade, the 1.20 GHz speed grade, the 1.3 base and the 1.3 metal revision.
+# builds run in this order, each stage once: the speed grade, the 1.1 base,
+# the 1.1 speed grade, the 1.20 GHz speed grade, the 1.3 base and the 1.3
+# metal revision.
 # Each build leaves a mark in $(SIGNOFF_OUT)-own/ready (ok or failed), and a
 # lane starts the sign-off of a revision when its mark is there, so that no
 # sign-off run builds a stage itself while the chain builds another. Lane 1
@@ -47,8 +48,9 @@ signoff: finish
 	  return $$lane_status; }; \
 	lane none:signoff-only:$(SIGNOFF_OUT) search:signoff-search-only:$(SEARCH_SIGNOFF_OUT) \
 	  fast:signoff-fast-only:$(FAST_SIGNOFF_OUT) spare:signoff-spare-only:$(SPARE_SIGNOFF_OUT) & lane1=$$!; \
-	lane none:signoff-eco:$(ECO_SIGNOFF_OUT) search-eco:signoff-eco-search-only:$(SEARCH_ECO_SIGNOFF_OUT) \
+	lane eco:signoff-eco-only:$(ECO_SIGNOFF_OUT) search-eco:signoff-eco-search-only:$(SEARCH_ECO_SIGNOFF_OUT) \
 	  metal:signoff-metal-only:$(METAL_SIGNOFF_OUT) & lane2=$$!; \
+	build eco eco-finish; \
 	build search search-finish; \
 	build search-eco search-eco-wires; \
 	build fast fast-estimate fast-wires; \
