@@ -272,7 +272,7 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - as spare-1
    * - release-1.3a
      - 587c51c, 2047ab9 (1.1 patch) and 60457c6 (1.3 metal patch)
-     - make signoff of all seven revisions in a clean clone of 955a054 from an empty folder: all seven databases at their recorded checksums (the 1.3 base's tie route through the same four placements); SIGNOFF PASS for the base and the 1.0 speed grade with their own checks, runs/signoff.csv rewritten equal, SIGNOFF PASS for the 1.1 pair; with the own checks beside the command (commit 72a2b77) the 1.3 base's sign-off on this run's database passed again (30 passed, every own check) in 51 min; the later sign-off runs, which that schedule starts only after every build, could not end within the working time, so not the release run
+     - make signoff of all seven revisions in a clean clone of 955a054 from an empty folder: all seven databases at their recorded checksums (the 1.3 base's tie route through the same four placements); SIGNOFF PASS for the base and the 1.0 speed grade with their own checks, runs/signoff.csv rewritten equal, SIGNOFF PASS for the 1.1 pair with their own checks; stopped at 15:09 during the next two sign-off runs; with the own checks beside the command (commit 72a2b77) the 1.3 base's sign-off on this run's database passed again (30 passed, every own check) in 51 min; the later sign-off runs, which that schedule starts only after every build, could not end within the working time, so not the release run
      - as the runs that made each revision
      - 0
      - as those runs

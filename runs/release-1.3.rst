@@ -200,7 +200,7 @@ Every database came out at its recorded checksum, the two of release 1.3 among t
 
 The tie route's routed database also came out at run spare-1's 60793aa5…, so the difference that the scratch route by hand showed (see Checksums) did not arise in the flow's own stage. The wire comparisons gave, as in runs spare-1 and metal-1, only the 53 tie nets against the 1.1 base and only the 57 changed nets against the 1.3 base, with 0 nets outside the allowed list.
 
-The sign-off of the base (``SIGNOFF PASS emt: 28 passed``) and of the 1.0 speed grade (``SIGNOFF PASS emt_eco: 29 passed``) ended at 11:31 and 11:38, and their own checks passed by 12:02 (idle 1.137 of 14.388 mW and 1.169 of 14.906 mW, as in run release-1.2; gating report of the base as before, insertion 354.7 ps). Under ``--record`` the command wrote their rows of runs/signoff.csv again, and the file was still equal byte for byte to the committed one. The sign-off of the 1.1 base and the 1.1 speed grade started at 13:37 and gave ``SIGNOFF PASS emt_search: 29 passed`` and ``SIGNOFF PASS emt_eco_search: 29 passed`` at 14:19 and 14:20; their own checks were still running when this record was written. The sign-off runs of the later revisions had not started when their builds ended: in the schedule of commit 955a054 they start only once every build, the 1.3 metal revision's included, is done, two at a time. The rest of the run (the 1.20 GHz speed grade, then both 1.3 revisions, each about 70 minutes with its own checks on this machine) could not end within the working time that remained, so the run does not count as the release run.
+The sign-off of the base (``SIGNOFF PASS emt: 28 passed``) and of the 1.0 speed grade (``SIGNOFF PASS emt_eco: 29 passed``) ended at 11:31 and 11:38, and their own checks passed by 12:02 (idle 1.137 of 14.388 mW and 1.169 of 14.906 mW, as in run release-1.2; gating report of the base as before, insertion 354.7 ps). Under ``--record`` the command wrote their rows of runs/signoff.csv again, and the file was still equal byte for byte to the committed one. The sign-off of the 1.1 base and the 1.1 speed grade started at 13:37 and gave ``SIGNOFF PASS emt_search: 29 passed`` and ``SIGNOFF PASS emt_eco_search: 29 passed`` at 14:19 and 14:20, and their own checks all passed by 14:53 (idle 1.137 of 14.398 mW and 1.168 of 14.915 mW, as in run release-1.2; insertion 354.9 ps). The sign-off runs of the later revisions had not started when their builds ended: in the schedule of commit 955a054 they start only once every build, the 1.3 metal revision's included, is done, two at a time. The rest of the run (the 1.20 GHz speed grade, then both 1.3 revisions, each about 70 minutes with its own checks on this machine) could not end within the working time that remained, so the run does not count as the release run. It was stopped at 15:09 (exit status 143), during the sign-off runs of the 1.20 GHz speed grade and the 1.3 base, which had not ended.
 
 Schedule of ``make signoff``. With sign-off runs of about 70 minutes here, the schedule of commit 955a054 would have taken about 8 h 15 min. ``flow/signoff.mk`` now starts each sign-off as soon as its build is done, in two lanes beside the chain of builds, so that still no more than two sign-off runs share the machine and no sign-off run builds a stage while the chain builds another: lane 1 takes the base, the 1.1 base, the 1.20 GHz speed grade and the 1.3 base; lane 2 the 1.0 speed grade, the 1.1 speed grade and the 1.3 metal revision. The chain builds the 1.0 speed grade first, then the 1.1 pair, the 1.20 GHz speed grade and both 1.3 revisions. Each build leaves a mark (ok or failed) that its lane waits for, and a revision whose build failed is reported as not signed off. The builds themselves, and so every database, are as before. The new schedule was run with a stand-in for the sub-makes that logs each call: the calls came in the order above, and a failed build of the 1.3 base or a failed sign-off of the 1.1 base made the target fail with the other revisions still signed off. It has not yet run the whole real flow. ``signoff-only`` now also runs the own checks and the gating report while the sign-off command runs, since they read only the build folder and write to their own folders. That form ran for real once: ``make signoff-spare-only`` from a clone of commit 72a2b77 on the build folder of run release-1.3a (``--out build/signoff-spare-lanetest``, without ``--record``), beside the two sign-off runs of the 1.1 pair and a CI trial, took 51 minutes (13:40 to 14:31) and gave ``SIGNOFF PASS emt_spare_search: 30 passed`` (the record check 24 of 24 against the committed rows) with every own check passing (idle 1.137 of 14.400 mW, gating report with the update gate at +24.9 ps and insertion 355.0 ps, as in run spare-1). From the times of run release-1.3a, the whole target should now end after about 6 hours on this machine.
 

@@ -30,7 +30,7 @@ Setup is in func mode; hold is the same in func and shift. Timing is the sign-of
 
 Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2 (runs freeze, release-1.1c and release-1.2; RTL freeze at commit 587c51c, netlist freeze at e320bec). Run release-1.2, one uninterrupted `make signoff` of the five from an empty folder at 2ba4f49, met every recorded checksum with SIGNOFF PASS and every own check for all five.
 
-Release 1.3 is in progress. The 1.3 base (53 spare groups, 689 spares, in the 1.1 base) and the 1.3 metal revision (FULL reports the key's main set, ID 0x454D5402, made on 17 spares with new wires on M2 to M4 and 11 masks changed) each passed the sign-off command, `--release` included, and the own checks in runs spare-1 and metal-1. Run release-1.3a, `make signoff` from an empty folder at commit 955a054, made all seven databases again at their recorded checksums and passed the sign-off command on the first four revisions, but its schedule started the later sign-off runs too late to end in the time left, so it is not the release run.
+Release 1.3 is in progress. The 1.3 base (53 spare groups, 689 spares, in the 1.1 base) and the 1.3 metal revision (FULL reports the key's main set, ID 0x454D5402, made on 17 spares with new wires on M2 to M4 and 11 masks changed) each passed the sign-off command, `--release` included, and the own checks in runs spare-1 and metal-1. Run release-1.3a, `make signoff` from an empty folder at commit 955a054, made all seven databases again at their recorded checksums and signed off the first four revisions with their own checks, but its schedule started the later sign-off runs too late to end in the time left; it was stopped, and is not the release run.
 
 Closed:
 - specification, interface manual and design review (doc/), RTL, reference model and self-checking testbench
