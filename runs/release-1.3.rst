@@ -160,7 +160,7 @@ Views
 
 ``make spare-views metal-views`` wrote both revisions' views (each corner's timing model in a session of its own: TT 68 and 74 s, SS 58 and 64 s, FF 58 and 57 s, shift 46 and 41 s) to ``build/emt/search/spare/views`` and ``build/emt/search/spare/metal/views``. Both abstract LEFs equal byte for byte the 1.1 base's, written in the same build folder by ``make search-views`` (sha256 f29722dec07ca044…), so a top sees the same pins and obstructions. The 1.1 speed grade's LEF, written there too, came out at run release-1.1c's 164aeec9d1e4d084… and differs from these only by obstructions on SLVTN and SLVTP, the implant layers of the SLVT cells that the speed grades use.
 
-CI trials of commits 85351d7 and 4dfd4a5 on clean clones with an empty HOME (``.ci/run``) gave 5 passed, 0 failed in 468 s and 465 s. They now also run the metal revision's lock, design, bench, coverage and mutant checks and the spare report's script test (22 cases).
+CI trials of commits 85351d7 and 4dfd4a5 on clean clones with an empty HOME (``.ci/run``) gave 5 passed, 0 failed in 468 s and 465 s. They now also run the metal revision's lock, design, bench, coverage and mutant checks and the spare report's script test (22 cases). CI trials of 955a054 and 235a73a, beside run release-1.3a, gave 5 passed, 0 failed in 14 and 57 minutes, and of a8a0b15 on an idle machine in 13 minutes.
 
 Run release-1.3a
 ----------------
