@@ -45,7 +45,7 @@ Before design work began, the plan was given, with the requirements and the refe
    * - R7
      - high
      - A COMMAND write held across reg_rst_n was acknowledged after release and ran on the reset staging, inserting the all-zero key.
-     - Each staging register has a flag that is set when it is written. A COMMAND whose staging is incomplete ends ABORTED at once and never reaches the core.
+     - Each staging register has a flag that is set when it is written. A COMMAND whose staging is incomplete ends ABORTED on the register side and never reaches the core.
      - bench run reg_reset (COMMAND held across reg_rst_n)
    * - R8
      - medium

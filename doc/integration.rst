@@ -375,7 +375,7 @@ The figures are those of run freeze, and those in parentheses of run freeze, rou
 Resets and clock crossings
 --------------------------
 
-Each reset pin may be asserted and released at any time, with no relation to either clock, and the top needs no synchronizer of its own. Both assertion and release pass a three-flop synchronizer on the reset's own clock, so a reset takes effect only while that clock runs, and a pulse must span at least two rising edges of it to be seen for certain. The interface manual (section Resets) gives the outcome at the ports.
+Each reset pin may be asserted and released at any time, with no relation to either clock, and the top needs no synchronizer of its own. Both assertion and release pass a three-flop synchronizer on the reset's own clock, so a reset takes effect only while that clock runs. A pulse must span at least two rising edges of its clock, and a shorter one is not allowed. The interface manual (section Resets) gives the outcome at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +388,7 @@ Each reset pin may be asserted and released at any time, with no relation to eit
      - key_ready, result_valid and the result fields fall at the third core_clk edge. Lookups in flight are lost, and no result comes for them.
      - A command that the core had taken ends ABORTED. A COMMAND write or statistics read waits without acknowledge.
    * - core_rst_n rises
-     - After the synchronizer, an initialisation walk of about 260 cycles runs with key_ready low, and key_ready then rises.
+     - After the synchronizer, an initialisation walk runs with key_ready low, and key_ready then rises at the edge given in the interface manual (section Resets).
      - STATUS.READY rises once the walk has ended.
    * - reg_rst_n falls
      - Lookups go on.
@@ -456,7 +456,7 @@ Every flip-flop except the 16 of the reset and crossing synchronizers is a scan 
      - behaviour
    * - functional
      - 0, 0
-     - scan_out is held at 0 by its test_mode gate, and the resets come through their synchronizers
+     - scan_out is held at 0 by its test_mode gate, and the resets come through their synchronizers. Shift mode leaves scan data in every scan flop, so both resets are applied before functional mode.
    * - shift
      - 1, 1
      - both clocks at 10 ns, every clock gate open through its test enable, SRAM enables low, both resets straight from their pins and held inactive by the tester

@@ -57,7 +57,7 @@ The port is a four-phase handshake sampled on rising edges of reg_clk:
 3. The master lowers reg_req.
 4. The block lowers reg_ack. The master may raise reg_req again from the next edge.
 
-A request can wait without acknowledge for as long as the block needs, for example while a command is busy or the core is in reset. Addresses are byte addresses of 32-bit registers, and reg_addr[1:0] is ignored. An address not listed reads 0, and a write to it or to a read-only register is acknowledged and has no effect.
+Every access other than a COMMAND write or a statistics read is acknowledged at the first reg_clk edge that samples reg_req high. Those two can wait without acknowledge for as long as the block needs, for example while a command is busy or the core is in reset. Addresses are byte addresses of 32-bit registers, and reg_addr[1:0] is ignored. An address not listed reads 0, and a write to it or to a read-only register is acknowledged and has no effect.
 
 Registers
 ---------
@@ -74,7 +74,7 @@ address   name        access contents
 0x001C    KEY3        RW     bits 7:0 key bits 103:96, bits 31:8 read 0
 0x0020    ACTION      RW     bits 22:0 action index, bits 31:23 read 0
 0x0024    LOCATION    RW     bits 9:8 table, bits 15:12 way, bits 23:16 set, others read 0
-0x0028    COMMAND     WO     bits 2:0 opcode, reads 0
+0x0028    COMMAND     WO     bits 2:0 opcode, bits 31:3 ignored, reads 0
 0x0030    READBACK0   RO     entry bits 31:0 of the last READ_DONE
 0x0034    READBACK1   RO     entry bits 63:32
 0x0038    READBACK2   RO     entry bits 95:64
@@ -88,7 +88,7 @@ address   name        access contents
 0x0058    COMMANDS    RO     commands completed by the core
 ========= =========== ====== ======================================================
 
-The register reset values are 0 for STATUS fields, staging and readback. READY reflects the core side, and is 1 once the core is out of reset and initialised. The statistics counters (0x0040 to 0x0058) live in the core clock domain, count modulo 2^32, and are cleared by a core reset only. A statistics read is acknowledged when the core has returned the value, and waits without acknowledge while the core is not ready.
+The register reset values are 0 for STATUS fields, staging and readback. READY reflects the core side, and is 1 once the core is out of reset and initialised. READY passes a two-flop synchronizer. It rises within three reg_clk edges after key_ready rises, and falls within three reg_clk edges after the fourth core_clk edge after core_rst_n falls. The statistics counters (0x0040 to 0x0058) live in the core clock domain, count modulo 2^32, and are cleared by a core reset only. A statistics read is acknowledged when the core has returned the value, and waits without acknowledge while the core is not ready.
 
 Entry format
 ------------
@@ -109,7 +109,7 @@ opcode command staging needed               effect
 2      DELETE  KEY0 to KEY3                 clears the valid bit of the stored entry
 3      MOVE    KEY0 to KEY3                 moves a stored backup entry to the first free way
                                             of a higher table (main before A), writing the new
-                                            copy before it clears the old one
+                                            copy before it clears the old copy's valid bit
 4      READ    LOCATION                     returns the entry at table, set and way
 5      SEARCH  KEY0 to KEY3                 reports where the key is stored, and changes
                                             nothing (release 1.1)
@@ -140,9 +140,9 @@ code name        when                                         STATUS location
 
 In the 1.3 metal revision an INSERT that ends FULL reports the key's main-table set in STATUS.SET, with TABLE 0 and WAY 0, so that a driver can log which set overflowed. The low byte of ID is the layout revision: 0x01 in releases 1.0 to 1.2 and in the 1.3 base, and 0x02 in the 1.3 metal revision.
 
-A command ends ABORTED, at once and without reaching the core, when its opcode is 0, 6 or 7 (in release 1.0 also 5), when a staging register it needs has not been written since the last register reset, or when a READ names table 3 or a way that the table lacks (main has ways 0 to 11, A ways 0 and 1, B way 0). A command that the core had taken also ends ABORTED when a core reset cuts it short.
+A command ends ABORTED without reaching the core when its opcode is 0, 6 or 7 (in release 1.0 also 5), when a staging register it needs has not been written since the last register reset, or when a READ names table 3 or a way that the table lacks (main has ways 0 to 11, A ways 0 and 1, B way 0). A command that the core had taken also ends ABORTED when a core reset cuts it short.
 
-A COMMAND write is acknowledged when the core has copied the command, or at once when it ends ABORTED on the register side. BUSY is 1 from that acknowledge until the result is in STATUS. A COMMAND write made while BUSY is 1, or while the core is not ready, waits without acknowledge until the previous command's result has been recorded, both clock-domain handshakes are idle and the core is ready. STATUS can be read at any time and is acknowledged at once.
+A COMMAND write that ends ABORTED on the register side is acknowledged at the first reg_clk edge at which the previous result is recorded, both clock-domain handshakes are idle and READY is 1. Any other COMMAND write is passed to the core at that edge and is acknowledged when the core has copied the command. BUSY is 1 from that acknowledge until the result is in STATUS. While BUSY is 1, CODE and the location show the previous result.
 
 Each command takes key slots, and key_ready is low in each of them:
 
@@ -184,13 +184,13 @@ Resets
      - Within three core_clk edges, key_ready and result_valid fall at the edge where the internal reset starts. Lookups in flight and a running command are lost.
      - READY falls. A command the core had taken ends ABORTED. A COMMAND write or statistics read waits without acknowledge until READY rises again.
    * - core_rst_n rises
-     - After at most three edges, initialisation clears every table, filter, counter and statistic in about 260 cycles with key_ready low, then key_ready rises.
+     - Initialisation clears every table, filter, counter and statistic with key_ready low. key_ready rises at the 260th core_clk edge after the last edge that samples core_rst_n low.
      -
    * - reg_rst_n falls
      - Lookups go on. A command the core had taken completes and its result is dropped.
      - Within three reg_clk edges, reg_ack falls at the edge where the internal reset starts. Registers return to reset values and staging flags clear. No access is acknowledged until the reset ends.
    * - reg_rst_n rises
      -
-     - Accesses are served. BUSY stays 1 until a command taken before the reset has completed.
+     - Accesses are served. A request still up when the reset ends is a new access. While READY is 1, BUSY stays 1 until both handshakes have been idle, which also covers a statistics read that the reset cut.
 
 No port takes a transfer while the logic behind it is in reset. The output that closes a port (key_ready, reg_ack) falls on the same edge as the internal reset starts, so the neighbours see only clean transitions aligned to a clock edge.
