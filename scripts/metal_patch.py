@@ -2,6 +2,7 @@
 """The metal revision's netlist difference, written as edits on spare cells
 for flow/metal.tcl, and checked against the new synthesis by simulation."""
 import argparse
+import collections
 import random
 import re
 import sys
@@ -310,6 +311,50 @@ for bit in range(2):
     ]
     moved.append((read_data[bit], "D", data_nets[bit], f"metal_read_{bit}"))
 
+# reply_served: after a core reset the reply stays not served until the core
+# takes a request, so the D pin gets old D & (served | take). The take is
+# the one net near the bridge's registers, of either polarity, with which
+# that term matches the new synthesis on every pattern.
+reply = register(base, r"u_host\.u_bridge_core\.reply_served\$.*")
+reply_d = pin_net(base, reply, "D")
+reply_qn = pin_net(base, reply, "QN")
+new_reply = synth.value(pin_net(synth, register(synth, re.escape(reply)), "D"))
+old_reply = base.value(reply_d)
+served = ~base.value(reply_qn) & mask
+bridge = [register(base, rf"u_host\.u_bridge_core\.{name}\$.*") for name in ("stat_pending", "running", "request_ack")]
+takes = []
+for net in sorted(cone_nets(base, [pin_net(base, name, "D") for name in bridge], 6)):
+    value = base.value(net)
+    if old_reply & (served | value) & mask == new_reply:
+        takes.append((len(base.loads.get(net, [])), 0, net))
+    if old_reply & (served | ~value) & mask == new_reply:
+        takes.append((len(base.loads.get(net, [])), 1, net))
+if not takes:
+    sys.exit("metal: no net of the base gives the take of reply_served")
+_, inverted, take_net = min(takes)
+say(f"take: {take_net} ({'inverse' if inverted else 'true'} polarity, {len(base.loads.get(take_net, []))} loads), of {len(takes)} candidates")
+if inverted:
+    not_take = take_net
+else:
+    edits += [
+        f"spare reply_take inv {reply}",
+        f"pin reply_take A {take_net}",
+        "out reply_take metal_reply_not_take",
+    ]
+    not_take = "metal_reply_not_take"
+edits += [
+    f"spare reply_keep nand2 {reply}",
+    f"pin reply_keep A {reply_qn}",
+    f"pin reply_keep B {not_take}",
+    "out reply_keep metal_reply_keep",
+    f"spare reply_load oa21 {reply}",
+    "pin reply_load A1 metal_reply_keep",
+    f"pin reply_load B {reply_d}",
+    "out reply_load metal_reply_load",
+    f"move {reply} D metal_reply_load",
+]
+moved.append((reply, "D", reply_d, "metal_reply_load"))
+
 # the edited base against the new synthesis
 # Each new cell is evaluated in order, then every register's D pin and every
 # output port is compared on all patterns.
@@ -340,8 +385,10 @@ for (name, pin), new_net in moved_pins.items():
 patched_design = Design(base.netlist)
 patched_design.reset(inputs, states)
 for label in kinds:
-    known = {pin: patched_design.value(net) if net not in patched_design.values and not net.startswith("metal_")
-             else patched_design.values[net] for pin, net in connections[label].items()}
+    # inputs that no edit joined stay on the tie net
+    known = collections.defaultdict(int)
+    known.update({pin: patched_design.value(net) if net not in patched_design.values and not net.startswith("metal_")
+                  else patched_design.values[net] for pin, net in connections[label].items()})
     patched_design.values[outputs[label]] = cell_functions[kinds[label]](known) & mask
 
 checked = 0

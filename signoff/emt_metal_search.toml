@@ -72,7 +72,7 @@ reason = "command words, loaded only while the request handshake is idle and hel
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.u_bridge_core.reply_served", "u_host.u_bridge_core.reply_value", "u_host.u_bridge_core.completion_code", "u_host.u_bridge_core.completion_table", "u_host.u_bridge_core.completion_way", "u_host.u_bridge_core.completion_set", "u_host.u_bridge_core.completion_entry"]
-reason = "reply and completion words, held while their acknowledge or completion level is up, which the register side takes on the synchronized level"
+reason = "reply words change only at a core_clk edge at which the request acknowledge rises or one cycle before it, and hold until the core takes the next request or is reset, while the register side reads them only at the first reg_clk edge after raising its request at which the synchronized acknowledge is up; completion words load only while the completion level is low and hold while it is up, and the register side takes them on the synchronized level"
 
 [[allow]]
 what = "unread_input"
@@ -96,4 +96,4 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "placement"
 # metal and via layers that the change leaves as they were: new wires stay on
 # M2 to M4, and the whole nets routed again had wires up to M6
 layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the 1.3 metal revision changes only wires and vias of the 1.3 base: the FULL location and the ID are made on free spare cells, and every cell, the fill, the clock tree, pins and outline stay"
+reason = "the 1.3 metal revision changes only wires and vias of the 1.3 base: the FULL location, the ID and the reply mend after a core reset are made on free spare cells, and every cell, the fill, the clock tree, pins and outline stay"
