@@ -101,7 +101,7 @@ Release 1.2 adds a fifth database, the 1.20 GHz speed grade, for the next speed 
    * - sign-off verdict
      - run fast-1: SIGNOFF PASS (``signoff/emt_fast_search.toml``), 101 cells added and 192 resized against the frozen base (0.56%); and again with ``--release``; run release-1.2, the sign-off of all five revisions from an empty folder, gave SIGNOFF PASS again
 
-Release 1.3 adds two databases for the next tape-out of the base SKU. The 1.3 base is the release 1.1 base with 53 spare cell groups (689 combinational spares, each group tied low by its own TIELOx1) in free sites, so that a later logic change can be made in the metal and via layers alone (*Eridanus-EMT specification*, Spare cells). The 1.3 metal revision is the first such change: an INSERT that ends FULL reports the key's main set, and ID reads 0x454D5402 (*Eridanus-EMT interface*, Registers and Result codes). Both keep the pins, outline, power grid, macros and clock tree of the frozen base and run at 909 ps with its constraints.
+Release 1.3 adds two databases for the next tape-out of the base SKU. The 1.3 base is the release 1.1 base with 53 spare cell groups (689 combinational spares, each group tied low by its own TIELOx1) in free sites, so that a later logic change can be made in the metal and via layers alone (*Eridanus-EMT specification*, Spare cells). The 1.3 metal revision is the first such change: an INSERT that ends FULL reports the key's main set, ID reads 0x454D5402 (*Eridanus-EMT interface*, Registers and Result codes), and it carries the reply mend below. Both keep the pins, outline, power grid, macros and clock tree of the frozen base and run at 909 ps with its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +130,37 @@ Release 1.3 adds two databases for the next tape-out of the base SKU. The 1.3 ba
      - ``signoff/emt_metal_search.toml``
    * - sign-off verdict
      - run spare-1 (runs/release-1.3.rst)
-     - run metal-1 (runs/release-1.3.rst)
+     - run metal-2 (runs/reply-mend.rst)
 
-The seven databases serve the SKUs as follows. The 1.10 GHz base and its 1.14 GHz speed grade are release 1.0, and the release 1.1 pair adds SEARCH to them. The 1.20 GHz speed grade serves the next speed bin of the higher-bandwidth SKU. The 1.3 base and the 1.3 metal revision serve the next tape-out of the base SKU at 1.10 GHz.
+The reply mend (``eco/reply.patch``) keeps a statistics read or COMMAND write raised as a core reset starts from being acknowledged during the reset (*Eridanus-EMT interface*, Resets). The 1.3 metal revision carries it on three more spares. Both speed grades with SEARCH take it as a functional ECO on their routed databases, by the release 1.1 method: two cells replace two on the D pin of reply_served, and only the nets whose pins changed are routed again. The outline, pins, power grid, macros, clock tree and every other cell stay, so the abstract and the pin order serve them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - mended 1.14 GHz speed grade
+     - mended 1.20 GHz speed grade
+   * - core_clk period
+     - 877 ps
+     - 833 ps
+   * - made by
+     - ``make reply-eco-finish``, the mend on the release 1.1 speed grade database
+     - ``make reply-fast-finish``, the mend on the 1.20 GHz speed grade database
+   * - database, netlist, parasitics, layout
+     - ``build/emt/search/eco/reply/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+     - ``build/emt/search/fast/reply/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+   * - constraints
+     - as the release 1.1 speed grade
+     - as the 1.20 GHz speed grade
+   * - sign-off configuration
+     - ``signoff/emt_reply_eco_search.toml``
+     - ``signoff/emt_reply_fast_search.toml``
+   * - sign-off verdict
+     - run reply-eco-1 (runs/reply-mend.rst)
+     - run reply-fast-1 (runs/reply-mend.rst)
+
+The databases serve the SKUs as follows. The 1.3 metal revision is the base SKU's revision at 1.10 GHz, made on the 1.3 base. The mended speed grades serve the higher-bandwidth SKU at 1.14 GHz and at 1.20 GHz, both with SEARCH. Releases 1.0 to 1.2 and the 1.3 base stay buildable with their recorded checksums for instances already taped out, and keep the reset fault that the mend removes.
 
 A metal-only change on the 1.3 base is made as the metal revision's is. The changed RTL goes into a patch in eco/ that make applies to a copy of the sources, and its synthesis is compared with the 1.3 base netlist by ``scripts/metal_patch.py``, whose edits name each spare's kind, the logic it joins and the pins it takes. ``flow/metal.tcl`` takes the nearest free spare of each kind, moves its inputs off the tie net and routes only the changed nets, with every other wire held and new wires on M2 to M4. The frozen check of the sign-off configuration then lists every layer that must not change. A change that needs new state cannot be made this way, because the base has no spare flip-flops.
 

@@ -194,3 +194,5 @@ Resets
      - Accesses are served. A request still up when the reset ends is a new access. While READY is 1, BUSY stays 1 until both handshakes have been idle, which also covers a statistics read that the reset cut.
 
 No port takes a transfer while the logic behind it is in reset. The output that closes a port (key_ready, reg_ack) falls on the same edge as the internal reset starts, so the neighbours see only clean transitions aligned to a clock edge.
+
+Releases 1.0 to 1.2 and the 1.3 base do not keep the core_rst_n falls row in one case. A statistics read or COMMAND write raised within about 10 ns after core_rst_n falls can be acknowledged while the core is in reset or initialising. The read then returns the value of the previous statistics read, and the command ends ABORTED without a key slot. The 1.3 metal revision and the two mended speed grades keep the row (*Eridanus-EMT integration notes*, Revisions).

@@ -374,6 +374,8 @@ Two four-phase handshakes join the domains. The request handshake carries a comm
 
 A statistics read is answered on the request handshake. The core loads the counter's value when it takes the request, before it raises the acknowledge, and the register side copies the value while the acknowledge is up. The core loads that word again only for a new request, so it too stays still while the register side may be copying it.
 
+A core reset raises the acknowledge with no request behind it, and the register side sees that acknowledge late through its synchronizer. The acknowledge therefore comes with a served flag (reply_served). The reset clears the flag, and only a request that the core takes sets it again, so it changes only at the edge at which the acknowledge rises or one cycle before. An access that meets an acknowledge with the flag clear is not answered. The register side lowers its request and raises it again once READY is 1. In releases 1.0 to 1.2 and the 1.3 base the flag is set again one core_clk cycle after the reset ends, which the interface manual (section Resets) gives as their exception.
+
 Each crossing path, level or data, is bounded by a maximum delay of one period of the capturing clock, with no hold check. That bound suffices because the receiving side uses a word at least two of its own clock periods after the qualifying level arrives.
 
 A COMMAND write that ends ABORTED on the register side never reaches the core. The reasons for that, and when each COMMAND write is acknowledged, are given in the interface manual (section Commands).

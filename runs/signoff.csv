@@ -102,11 +102,11 @@ emt_metal_search,exceptions,20
 emt_metal_search,hold_slack_ns,0.008985
 emt_metal_search,max_delays_ns,15.909
 emt_metal_search,period_ns,0.909
-emt_metal_search,power_mw,64.3268
+emt_metal_search,power_mw,64.3269
 emt_metal_search,setup_slack_ns,0.021106
-emt_metal_search,synth_cells,49371
+emt_metal_search,synth_cells,49333
 emt_metal_search,timed_endpoints,43543
-emt_metal_search,wire_length_um,498460
+emt_metal_search,wire_length_um,498467
 emt_search,bench_cycles,6291
 emt_search,bench_idle_end_ns,5500.1
 emt_search,bench_idle_start_ns,4409.31
