@@ -150,6 +150,9 @@ The reply mend (``eco/reply.patch``) keeps a statistics read or COMMAND write ra
    * - database, netlist, parasitics, layout
      - ``build/emt/search/eco/reply/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
      - ``build/emt/search/fast/reply/final.odb``, ``final.v``, ``final.spef``, ``final.gds``
+   * - hand-off views (``make views``)
+     - ``build/emt/search/eco/reply/views``
+     - ``build/emt/search/fast/reply/views``
    * - constraints
      - as the release 1.1 speed grade
      - as the 1.20 GHz speed grade

@@ -20,7 +20,7 @@ finish: eco
 	$(call run_stage,finish,$(RUN_OPENROAD) flow/finish.tcl,$(BUILD_DIR)/eco.odb $(SDC_FILES) $(SETUP) flow/finish.tcl,$(BUILD_DIR)/final.gds)
 
 # hand-off views of both revisions, the speed grade's in $(ECO_DIR)/views
-views: base-views eco-views search-views fast-views spare-views metal-views
+views: base-views eco-views search-views fast-views spare-views metal-views reply-views
 
 base-views: finish
 	$(call write_views,views,$(BUILD_DIR),$(FUNC_SDC),)

@@ -7,6 +7,7 @@ CI_OUT ?= build/ci
 CI_SEARCH_CONFIG ?= signoff/emt_search.toml
 CI_SEARCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_METAL_CONFIG ?= signoff/emt_metal_search.toml
+CI_REPLY_CONFIG ?= signoff/emt_reply_eco_search.toml
 CI_DB ?= $(or $(BUILD_DIR),build/emt)/place.odb
 CI_FLOW_STEPS := ci-cases ci-flow ci-early ci-floorplan
 
@@ -47,7 +48,7 @@ ci-test:
 	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/summary.txt; \
 	test $$failed -eq 0
 
-# sources, bench, coverage and mutants of the release 1.0 and 1.1 sources and the 1.3 metal revision's
+# sources, bench, coverage and mutants of the release 1.0 and 1.1 sources, the 1.3 metal revision's and the mended speed grades'
 ci-function:
 	@status=0; \
 	$(SIGNOFF) run $(CI_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function || status=1; \
@@ -55,6 +56,8 @@ ci-function:
 	$(SIGNOFF) run $(CI_SEARCH_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SEARCH_CHECKS) --out $(CI_OUT)/function-search || status=1; \
 	$(MAKE) --no-print-directory metal-sources || status=1; \
 	$(SIGNOFF) run $(CI_METAL_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SEARCH_CHECKS) --out $(CI_OUT)/function-metal || status=1; \
+	$(MAKE) --no-print-directory reply-sources || status=1; \
+	$(SIGNOFF) run $(CI_REPLY_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SEARCH_CHECKS) --out $(CI_OUT)/function-reply || status=1; \
 	exit $$status
 
 # flow to global placement

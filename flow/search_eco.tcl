@@ -11,6 +11,10 @@ set patch_file [file normalize [setting SEARCH_PATCH $build_dir/search/patch.tcl
 set eco_dir [file normalize [setting SEARCH_DIR $build_dir/search]]
 file mkdir $eco_dir/reports
 
+# Vt beyond the base's, SLVT on a speed grade, timed but kept out of the repair
+set extra_vt [setting SEARCH_EXTRA_VT {}]
+lappend vt_list {*}$extra_vt
+
 open_stage $eco_input $slow_corner
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -180,6 +184,7 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc [file normalize [setting SEARCH_SDC $func_sdc]]
 restrict_cells
+foreach vt $extra_vt { set_dont_use [get_lib_cells */*_[dict get $vt_suffix $vt]] }
 
 # The widest buffers' output pins reach under held M2 wires that the router
 # cannot pass (place8196 as BUFx12f shorted to two held nets in turn), so

@@ -243,6 +243,8 @@ if {$route_step eq "check"} {
 
 if {$route_step eq "scratch"} {
     read_lef $tech_lef
+    # a speed grade's SLVT cells in the window
+    foreach vt [setting ROUTE_EXTRA_VT {}] { lappend cell_lefs $lef_dir/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef }
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
     read_def $scratch_def
     set_thread_count $threads

@@ -15,20 +15,21 @@ GATING_ENV ?=
 
 .PHONY: signoff signoff-only
 
-# All seven revisions, in two lanes of sign-off runs beside one chain of
+# All nine revisions, in two lanes of sign-off runs beside one chain of
 # builds, so that no more than two sign-off runs share the machine. The
 # builds run in this order, each stage once: the speed grade, the 1.1 base,
-# the 1.1 speed grade, the 1.20 GHz speed grade, the 1.3 base and the 1.3
-# metal revision.
+# the 1.1 speed grade, the 1.20 GHz speed grade, both speed grades with the
+# reply mend, the 1.3 base and the 1.3 metal revision.
 # Each build leaves a mark in $(SIGNOFF_OUT)-own/ready (ok or failed), and a
 # lane starts the sign-off of a revision when its mark is there, so that no
 # sign-off run builds a stage itself while the chain builds another. Lane 1
-# signs off the base, the 1.1 base, the 1.20 GHz speed grade and the 1.3
-# base; lane 2 the speed grade, the 1.1 speed grade and the 1.3 metal
-# revision.
+# signs off the base, the 1.1 base, the 1.20 GHz speed grade, the mended
+# 1.20 GHz speed grade and the 1.3 base; lane 2 the speed grade, the 1.1
+# speed grade, the mended 1.14 GHz speed grade and the 1.3 metal revision.
 signoff: finish
 	@mkdir -p $(SIGNOFF_OUT)-own $(ECO_SIGNOFF_OUT)-own $(SEARCH_SIGNOFF_OUT)-own $(SEARCH_ECO_SIGNOFF_OUT)-own \
-	  $(FAST_SIGNOFF_OUT)-own $(SPARE_SIGNOFF_OUT)-own $(METAL_SIGNOFF_OUT)-own; \
+	  $(FAST_SIGNOFF_OUT)-own $(REPLY_ECO_SIGNOFF_OUT)-own $(REPLY_FAST_SIGNOFF_OUT)-own \
+	  $(SPARE_SIGNOFF_OUT)-own $(METAL_SIGNOFF_OUT)-own; \
 	ready=$(SIGNOFF_OUT)-own/ready; rm -rf $$ready; mkdir -p $$ready; \
 	status=0; \
 	build() { mark=$$1; shift; \
@@ -47,19 +48,23 @@ signoff: finish
 	  done; \
 	  return $$lane_status; }; \
 	lane none:signoff-only:$(SIGNOFF_OUT) search:signoff-search-only:$(SEARCH_SIGNOFF_OUT) \
-	  fast:signoff-fast-only:$(FAST_SIGNOFF_OUT) spare:signoff-spare-only:$(SPARE_SIGNOFF_OUT) & lane1=$$!; \
+	  fast:signoff-fast-only:$(FAST_SIGNOFF_OUT) reply-fast:signoff-reply-fast-only:$(REPLY_FAST_SIGNOFF_OUT) \
+	  spare:signoff-spare-only:$(SPARE_SIGNOFF_OUT) & lane1=$$!; \
 	lane eco:signoff-eco-only:$(ECO_SIGNOFF_OUT) search-eco:signoff-eco-search-only:$(SEARCH_ECO_SIGNOFF_OUT) \
-	  metal:signoff-metal-only:$(METAL_SIGNOFF_OUT) & lane2=$$!; \
+	  reply-eco:signoff-reply-eco-only:$(REPLY_ECO_SIGNOFF_OUT) metal:signoff-metal-only:$(METAL_SIGNOFF_OUT) & lane2=$$!; \
 	build eco eco-finish; \
 	build search search-finish; \
 	build search-eco search-eco-wires; \
 	build fast fast-estimate fast-wires; \
+	build reply-eco reply-eco-wires; \
+	build reply-fast reply-fast-wires; \
 	build spare spare-wires spare-report spare-trial; \
 	build metal metal-wires metal-report; \
 	wait $$lane1 || status=1; \
 	wait $$lane2 || status=1; \
 	for revision in base:$(SIGNOFF_OUT) speed-grade:$(ECO_SIGNOFF_OUT) release-1.1-base:$(SEARCH_SIGNOFF_OUT) \
 	  release-1.1-speed-grade:$(SEARCH_ECO_SIGNOFF_OUT) 1.20-GHz-speed-grade:$(FAST_SIGNOFF_OUT) \
+	  mended-1.14-GHz-speed-grade:$(REPLY_ECO_SIGNOFF_OUT) mended-1.20-GHz-speed-grade:$(REPLY_FAST_SIGNOFF_OUT) \
 	  1.3-base:$(SPARE_SIGNOFF_OUT) 1.3-metal-revision:$(METAL_SIGNOFF_OUT); do \
 	  echo "$${revision%%:*} revision:"; cat $${revision#*:}-own/make.log; \
 	done; \
