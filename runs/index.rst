@@ -279,8 +279,35 @@ Each row is one run of the flow that decided something. Slack is setup slack at 
      - n/a
      - as those runs
      - as those runs
+   * - metal-2
+     - 587c51c with the 1.1, 1.3 metal and reply patches
+     - the 1.3 metal revision with the reply mend, rebuilt on the 1.3 base at its recorded checksums: 20 spares (three for the mend), 64 nets routed again, new wires on M2 to M4, layers M1 to M6 and V1 to V5 changed; SIGNOFF PASS (--record, 29 passed) with every own check
+     - +21.1
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - 0, 274 router markers as the base
+     - as spare-1
+   * - reply-eco-1
+     - 587c51c with the 1.1 and reply patches
+     - the reply mend on the release 1.1 speed grade at 877 ps: OR5 and AOI22 in place of AO21 and NOR2 on reply_served's D pin, 23 nets routed, 25 nets differ from the grade; SIGNOFF PASS with every own check (the first run failed only the record check, for want of rows, and ran again with --record)
+     - +18.5
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 0, 274 router markers as the base
+     - as freeze
+   * - reply-fast-1
+     - 587c51c with the 1.1 and reply patches
+     - the reply mend on the 1.20 GHz speed grade at 833 ps, by the same method: 34 nets routed, 36 nets differ from the grade; SIGNOFF PASS with every own check (the first run failed only the record check, for want of rows, and ran again with --record)
+     - +16.3
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 0, 274 router markers as the base
+     - as freeze
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch), `the routing of release 1.1's patch <search-route.rst>`_ `the 1.20 GHz speed grade <fast-speed-grade.rst>`_ (fast-1) `release 1.2 <release-1.2.rst>`_ (release-1.2) and `release 1.3 <release-1.3.rst>`_ (spare-1, metal-0, metal-1 and release-1.3a, with the spare map ``metal-1-spares.png`` and the routed layout of the metal revision ``metal-1.png``). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-trial-0 <route-trial-0.rst>`_, `first-pass <first-pass.rst>`_, `second-pass <second-pass.rst>`_ (which holds second-pass-eco too), `third-pass <third-pass.rst>`_ (which holds third-pass-eco1 too), `fourth-pass <fourth-pass.rst>`_ (which holds fourth-pass-eco1 too), `freeze <freeze.rst>`_, `the speed grade's rounds <speed-grade.rst>`_ (freeze-eco1), `the ECO's size <eco-estimate.rst>`_, `release 1.1 <search-eco.rst>`_ (search-1 to search-4 and release-1.1 to release-1.1c), `the release 1.1 patch <search-patch.rst>`_ (search-patch), `the routing of release 1.1's patch <search-route.rst>`_ `the 1.20 GHz speed grade <fast-speed-grade.rst>`_ (fast-1) `release 1.2 <release-1.2.rst>`_ (release-1.2) `release 1.3 <release-1.3.rst>`_ (spare-1, metal-0, metal-1 and release-1.3a, with the spare map ``metal-1-spares.png`` and the routed layout of the metal revision ``metal-1.png``) and `the reply mend <reply-mend.rst>`_ (metal-2, reply-eco-1 and reply-fast-1, with the routed layout of metal-2 ``metal-2.png``). The placed layout of place-2 is ``place-2.png``, and the routed layouts of first-pass, second-pass-eco, third-pass, fourth-pass and freeze are ``first-pass.png``, ``second-pass.png``, ``third-pass.png``, ``fourth-pass.png`` and ``freeze.png``, and that of the release 1.1 base of search-3 is ``search-3.png``, which the 1.1 pair of release-1.1c gives again byte for byte.
 
 The sign-off figures, open work and known weaknesses of releases 1.0 and 1.1 are gathered in `the history of releases 1.0 and 1.1 <history.rst>`_.
 

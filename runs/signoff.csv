@@ -129,6 +129,28 @@ emt_reply_eco_search,setup_slack_ns,0.018473
 emt_reply_eco_search,synth_cells,49278
 emt_reply_eco_search,timed_endpoints,43543
 emt_reply_eco_search,wire_length_um,496870
+emt_reply_fast_search,bench_cycles,5746
+emt_reply_fast_search,bench_idle_end_ns,5500.1
+emt_reply_fast_search,bench_idle_start_ns,4409.31
+emt_reply_fast_search,bench_load_cycles,4242
+emt_reply_fast_search,bench_load_end_ns,4144.5
+emt_reply_fast_search,bench_load_start_ns,288.808
+emt_reply_fast_search,bench_max_latency_cycles,5
+emt_reply_fast_search,bench_stall_cycles_per_update,2
+emt_reply_fast_search,cell_area_um2,7508.76
+emt_reply_fast_search,core_area_um2,53861.6
+emt_reply_fast_search,die_area_um2,55893.9
+emt_reply_fast_search,eco_touched_pct,0.580452
+emt_reply_fast_search,excepted_endpoints,3502
+emt_reply_fast_search,exceptions,20
+emt_reply_fast_search,hold_slack_ns,0.00936
+emt_reply_fast_search,max_delays_ns,15.833
+emt_reply_fast_search,period_ns,0.833
+emt_reply_fast_search,power_mw,67.8024
+emt_reply_fast_search,setup_slack_ns,0.016301
+emt_reply_fast_search,synth_cells,49278
+emt_reply_fast_search,timed_endpoints,43543
+emt_reply_fast_search,wire_length_um,496856
 emt_search,bench_cycles,6291
 emt_search,bench_idle_end_ns,5500.1
 emt_search,bench_idle_start_ns,4409.31
