@@ -72,7 +72,7 @@ reason = "command words, loaded only while the request handshake is idle and hel
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.u_bridge_core.reply_served", "u_host.u_bridge_core.reply_value", "u_host.u_bridge_core.completion_code", "u_host.u_bridge_core.completion_table", "u_host.u_bridge_core.completion_way", "u_host.u_bridge_core.completion_set", "u_host.u_bridge_core.completion_entry"]
-reason = "reply and completion words, held while their acknowledge or completion level is up, which the register side takes on the synchronized level"
+reason = "reply and completion words, held while their acknowledge or completion level is up, which the register side takes on the synchronized level. This revision sets reply_served again one core_clk cycle after the acknowledge that a core reset raised has fallen, while the register side can still see that acknowledge, which is the reset fault that the interface manual gives under Resets"
 
 [[allow]]
 what = "unread_input"
