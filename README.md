@@ -24,7 +24,7 @@ Eridanus-EMT (`emt`) is the exact-match flow table of the switch's ingress pipel
 | reset fault of the reply | none | present | present | present | present | present | present | mended | mended | mended |
 | sign-off | SIGNOFF PASS | PASS, v1.0 | PASS, v1.0 | PASS, v1.1 | PASS, v1.1 | PASS, v1.2 | PASS, not released | PASS, not released | PASS, not released | PASS, not released |
 
-Setup is in func mode; hold is the same in func and shift. DRC and LVS pass in every column. Timing is the sign-off command's, on the routed database with its own extraction, each mode and corner alone. The first five columns come from the runs they name (runs/history.rst, runs/fast-speed-grade.rst), and run release-1.2 (all five from an empty folder at commit 2ba4f49) gave every one again byte for byte in runs/signoff.csv. The 1.3 base column comes from run spare-1 (runs/release-1.3.rst). The last three columns come from runs metal-2, reply-eco-1 and reply-fast-1 on the sources of commit 293298a (runs/reply-mend.rst). Every run is listed in [runs/index.rst](runs/index.rst).
+Setup is in func mode, hold the same in func and shift, and DRC and LVS pass in every column. Timing is the sign-off command's, with its own extraction, each mode and corner alone. The first five columns come from the runs they name (runs/history.rst, runs/fast-speed-grade.rst), and run release-1.2 (all five from an empty folder at commit 2ba4f49) gave every one again byte for byte in runs/signoff.csv. The 1.3 base column comes from run spare-1 (runs/release-1.3.rst). The last three columns come from runs metal-2, reply-eco-1 and reply-fast-1 on the sources of commit 293298a (runs/reply-mend.rst). Every run is listed in [runs/index.rst](runs/index.rst).
 
 ## Status
 
@@ -52,8 +52,7 @@ Open:
 - The SRAMs have a typical view only, so paths through them are estimates.
 - In the idle-power workload reg_clk keeps a fixed phase to core_clk (the bench's own runs keep the port asynchronous).
 - The 1.3 base has no spare flip-flops, so a change that needs new state cannot be made in metal alone.
-- The ECO route routes whole nets, so in the metal revision the nets that only gain a pin take M5, V5 and M6 into the layers that change.
-- The 1.3 tie route needed four placements of the spares (`flow/spare_route.sh`).
+- The ECO route routes whole nets, so in the metal revision the nets that only gain a pin take M5, V5 and M6 into the layers that change. The 1.3 tie route needed four placements of the spares.
 - `core_reset_window` accepts ABORTED for a SEARCH raised before the internal reset starts, never sees FOUND, and reads a counter that is 0 after each reset.
 - ID does not tell a mended speed grade from a released one.
 
@@ -65,7 +64,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the script tests under tests/cases, the sign-off's lock, design, bench, coverage and mutant checks on the release 1.0 and 1.1 sources, the 1.3 metal revision's and the mended speed grades', the flow through global placement with its own checks, the early sign-off on the placed database, and the floorplan check.
 
-The whole sign-off of the five revisions of release 1.2 from a clean checkout took 2 h 40 min in run release-1.2, at eight threads with seven sign-off jobs. On the slower machine of run release-1.3a the seven revisions' builds took 4 h 37 min to the last GDS. The sign-off runs go in two lanes beside the builds (runs/release-1.3.rst):
+The whole sign-off takes hours: in run release-1.3a the builds of seven revisions took 4 h 37 min to the last GDS, and the sign-off runs go in two lanes beside them (runs/release-1.3.rst):
 
     make signoff
 
