@@ -117,6 +117,8 @@ The repair of ``flow/search_eco.tcl`` keeps a 20 ps margin with placement parasi
 
 ``make reply-views`` wrote both grades' views. Their abstract LEFs equal the release 1.1 speed grade's byte for byte (sha256 164aeec9d1e4d084…). The lock and logic checks of the six configurations whose databases are unchanged (``--only lock,logic`` on emt, emt_eco, emt_search, emt_eco_search, emt_fast_search and emt_spare_search) passed with the planned size of 47,000 cells, whose bound of 70,500 holds every synthesized netlist (49,278 to 49,335 cells).
 
+``signoff run CONFIG --release`` then passed on all three databases, each with its own ``--out``: SIGNOFF PASS emt_metal_search, emt_reply_eco_search and emt_reply_fast_search, 30 passed each (the record check against the rows just written among them).
+
 CI trials of commits 293298a and 8cfa1aa on clean clones with an empty HOME (``.ci/run``), which now also run the lock, design, bench, coverage and mutant checks of the mended speed grades' sources, gave 5 passed, 0 failed in 15 and 10 minutes.
 
 Not done

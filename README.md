@@ -28,7 +28,7 @@ Setup is in func mode, hold the same in func and shift, and DRC and LVS pass in 
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2 (runs freeze, release-1.1c and release-1.2; RTL freeze at commit 587c51c, netlist freeze at e320bec). They, and the 1.3 base, can acknowledge a statistics read or COMMAND write during a core reset, with the previous read's value or ABORTED (*Eridanus-EMT interface*, Resets). The reply mend (`eco/reply.patch`, with the bench run `core_reset_window`, which fails without it) removes that fault. The revisions that ship from now on carry it: the 1.3 metal revision for the base SKU, on three more spares, and both speed grades with SEARCH, by functional ECO on their routed databases. Each of the three passed the sign-off command and every own check on its own. The 1.3 metal revision without the mend (run metal-1) is built by commit 58665f9.
+Releases 1.0, 1.1 and 1.2 are signed off and tagged v1.0, v1.1 and v1.2 (runs freeze, release-1.1c and release-1.2; RTL freeze at commit 587c51c, netlist freeze at e320bec). They, and the 1.3 base, can acknowledge a statistics read or COMMAND write during a core reset, with the previous read's value or ABORTED (*Eridanus-EMT interface*, Resets). The reply mend (`eco/reply.patch`, with the bench run `core_reset_window`, which fails without it) removes that fault. The revisions that ship from now on carry it: the 1.3 metal revision for the base SKU, on three more spares, and both speed grades with SEARCH, by functional ECO on their routed databases. Each of the three passed the sign-off command, `--release` included, and every own check on its own. The 1.3 metal revision without the mend (run metal-1) is built by commit 58665f9.
 
 Closed:
 - specification, interface manual and design review (doc/), RTL, reference model and self-checking testbench
@@ -39,7 +39,7 @@ Closed:
 - the planned size of 47,000 cells in signoff/emt.limits.toml: the lock and logic checks pass in every configuration with it
 
 Open:
-- release 1.3: one uninterrupted `make signoff` of all nine revisions from an empty folder (not yet run with the mend and the two mended grades), `--release` on the new databases, and the tag
+- release 1.3: one uninterrupted `make signoff` of all nine revisions from an empty folder (not yet run with the mend and the two mended grades), and the tag
 - the clock tree's insertion delay, 354.7 ps at SS against about 250 ps (354.9 to 355.1 ps on the later revisions, whose tree is the frozen one), listed in signoff/pending as clock_insertion
 
 ## Known weaknesses
