@@ -2,8 +2,6 @@
 REPLY_DIR = $(SEARCH_DIR)/reply
 REPLY_SOURCES = $(REPLY_DIR)/src
 REPLY_RTL = $(addprefix $(REPLY_SOURCES)/,$(RTL_FILES))
-REPLY_PATCH ?= eco/reply.patch
-REPLY_TESTS ?= eco/reply_tests.txt
 REPLY_ECO_DIR = $(SEARCH_ECO_DIR)/reply
 REPLY_FAST_DIR = $(FAST_DIR)/reply
 REPLY_ECO_SIGNOFF_OUT ?= build/signoff-reply-eco
@@ -22,7 +20,7 @@ REPLY_FAST_OWN_ARGS = CHECKS_DIR=build/checks-reply-fast DESIGN_JSON=$(REPLY_DIR
 
 # the release 1.1 sources with the mend on top, and their synthesis
 reply-sources:
-	$(call run_stage,reply_sources,scripts/reply_sources.sh $(REPLY_SOURCES) $(REPLY_DIR)/design.json $(REPLY_PATCH) $(REPLY_TESTS),$(DESIGN_JSON) $(RTL_FILES) model/emt_model.sv tb/emt_tb.sv eco/search.patch eco/search_tests.txt $(REPLY_PATCH) $(REPLY_TESTS) scripts/reply_sources.sh scripts/search_design.py,$(REPLY_DIR)/design.json)
+	$(call run_stage,reply_sources,scripts/patch_sources.sh $(REPLY_SOURCES) $(REPLY_DIR)/design.json eco/search.patch eco/reply.patch,$(DESIGN_JSON) $(RTL_FILES) model/emt_model.sv tb/emt_tb.sv eco/search.patch eco/search_tests.txt eco/reply.patch eco/reply_tests.txt scripts/patch_sources.sh scripts/search_design.py,$(REPLY_DIR)/design.json)
 
 reply-synth: reply-sources
 	$(call run_stage,reply_synth,env DESIGN_JSON=$(REPLY_DIR)/design.json BUILD_DIR=$(REPLY_DIR) $(YOSYS) -c flow/synth.tcl,$(REPLY_DIR)/design.json $(REPLY_RTL) $(SETUP) flow/synth.tcl,$(REPLY_DIR)/synth.v)

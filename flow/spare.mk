@@ -41,7 +41,7 @@ spare-report: spare-finish
 
 # revision B, the metal revision: sources, synthesis and the netlist difference
 metal-sources:
-	$(call run_stage,metal_sources,scripts/metal_sources.sh $(METAL_SOURCES) $(METAL_DIR)/design.json,$(DESIGN_JSON) $(RTL_FILES) model/emt_model.sv tb/emt_tb.sv eco/search.patch eco/search_tests.txt eco/metal.patch eco/metal_tests.txt eco/reply.patch eco/reply_tests.txt scripts/metal_sources.sh scripts/search_design.py,$(METAL_DIR)/design.json)
+	$(call run_stage,metal_sources,scripts/patch_sources.sh $(METAL_SOURCES) $(METAL_DIR)/design.json eco/search.patch eco/metal.patch eco/reply.patch,$(DESIGN_JSON) $(RTL_FILES) model/emt_model.sv tb/emt_tb.sv eco/search.patch eco/search_tests.txt eco/metal.patch eco/metal_tests.txt eco/reply.patch eco/reply_tests.txt scripts/patch_sources.sh scripts/search_design.py,$(METAL_DIR)/design.json)
 
 metal-synth: metal-sources
 	$(call run_stage,metal_synth,env DESIGN_JSON=$(METAL_DIR)/design.json BUILD_DIR=$(METAL_DIR) $(YOSYS) -c flow/synth.tcl,$(METAL_DIR)/design.json $(METAL_RTL) $(SETUP) flow/synth.tcl,$(METAL_DIR)/synth.v)
