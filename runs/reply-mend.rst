@@ -121,6 +121,8 @@ The repair of ``flow/search_eco.tcl`` keeps a 20 ps margin with placement parasi
 
 CI trials of commits 293298a and 8cfa1aa on clean clones with an empty HOME (``.ci/run``), which now also run the lock, design, bench, coverage and mutant checks of the mended speed grades' sources, gave 5 passed, 0 failed in 15 and 10 minutes.
 
+From commit 5a48234 one script, ``scripts/patch_sources.sh``, makes the patched sources of the metal revision and of the mended grades. Rebuilt with it, the sources and design descriptions were identical, so every later stage kept its signed-off result.
+
 Not done
 --------
 
